@@ -1,0 +1,191 @@
+Updraft-BGS design review
+=========================
+
+The plan was read against the requirements by readers who had no part in it,
+each working concrete cases through it. Every finding below names the case that
+fails, what the plan now does about it, and the test or run that covers it. A
+second reading of the plan later added the cases numbered DR-16 to DR-21.
+The status column says whether the covering test exists and passes on the
+current design. The run records name the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-1
+     - The integer search leaves up to half a carrier. A tuner 1.3 kHz off keeps
+       300 Hz, which turns every carrier by 135 degrees between symbols, past the
+       45 degree DQPSK limit, so all 12 FIBs fail their CRC.
+     - high
+     - The PRS guard is stored in ``prev_bank0`` and correlated with useful
+       samples 1,544 to 2,047. The NCO gets the integer plus the fractional
+       offset.
+     - Bench runs ``workload`` (+2,274 Hz) and ``offsets`` (-455 Hz) decode all
+       12 FIBs.
+   * - DR-2
+     - Capture wrote every symbol from the null on, so symbol 2 overwrote the
+       PRS impulse response during the IFFT. The in-place IFFT also destroyed
+       the spectrum that further shift trials needed.
+     - high
+     - Capture writes only the symbols asked for, and never while another unit
+       owns the buffer. The integer offset is chosen in one pass before the
+       single IFFT.
+     - Arbiter assertion that only the owner writes the buffer, and bench run
+       ``offsets`` (+2 carriers).
+   * - DR-3
+     - At one butterfly a cycle the acquisition PRS needs 22,828 cycles against
+       20,160.
+     - high
+     - Two butterflies a cycle over four banks, giving about 15,700 cycles for
+       the acquisition PRS and 7,900 for a FIC symbol at ``ACS_UNITS`` = 64.
+     - ``symbol_cycles`` covers every symbol, held to 20,160 by the sign-off
+       goal.
+   * - DR-4
+     - At one carrier a cycle the decoder gets 2 soft bits a ``clk_half`` cycle
+       and needs 3, so it runs at 1.5 cycles a bit.
+     - medium
+     - Two carriers a cycle and a soft-bit FIFO before the depuncturer.
+     - Workload reports ``viterbi_cycles_per_bit`` and zero starvation cycles
+       within a symbol.
+   * - DR-5
+     - Pass 2 reads a carrier on port 1 while port 0 writes its partner's word a
+       few cycles later, so each FIC symbol has a few same-row collisions, which
+       OpenRAM leaves undefined.
+     - medium
+     - Compare rows and hold the read one cycle.
+     - SRAM wrapper assertion that port 0 never writes the row port 1 reads in
+       the same cycle, active in every bench run.
+   * - DR-6
+     - A fixed common edge two cycles after ``dfe_sync`` could give a 24.4 ns
+       ``clk_qtr`` period or a 12.2 ns half period, or skip an edge that
+       ``res_phase`` had announced, which repeats a result word.
+     - high
+     - Common edges at E1 + 4m. E1 fires as scheduled, E2 to E4 are skipped, and
+       nothing changes when already in phase.
+     - Bench run ``dfe_sync`` at all four phases during a streamed record, and
+       assertions that no divided period is shorter than nominal.
+   * - DR-7
+     - After ``rst_n`` alone the phase counter restarts anywhere, so the block
+       samples the DFE up to 3 cycles off its phase and never recovers.
+     - medium
+     - Capture ignores samples until a ``dfe_sync`` has set the counter, and the
+       interface requires one after every release.
+     - Bench run ``core_reset``: samples before the next ``dfe_sync`` are
+       ignored and capture resumes after it.
+   * - DR-8
+     - A short ``presetn`` pulse missed by the core lets the next transfer
+       complete on the old acknowledge with old data, and a write is lost.
+     - medium
+     - After ``presetn`` the front end drains the old handshake before raising
+       a request, with ``pready`` low meanwhile.
+     - Bench run ``apb_reset``: pulses shorter than one ``clk_root`` period and
+       several cycles long, then a write and a read in the first cycle after
+       release.
+   * - DR-9
+     - On an empty channel the sequencer waits for a null for ever, and a visit
+       cut by the end of the gap is graded under the wrong entry.
+     - medium
+     - "No signal" after the time-out, "no DAB" on a weak PRS peak, and an
+       abandoned visit keeps the old result with an interrupted flag and
+       streams nothing.
+     - Bench runs ``noise`` and ``gap_abort``.
+   * - DR-10
+     - With 1 mm clkbuf_16 stages the plan's insertion came to 3.34 to 3.56 ns
+       against the 3.5 ns limit, and the longest route to a northwest macro was
+       3.6 mm.
+     - medium
+     - Test mux at the pin, gates just inside it, trunks of 1.5 to 2 mm stages,
+       no clocked pin beyond 3.3 mm, the northwest slot left empty.
+     - The project's clock report after the tree and after routing, at ss and
+       ff. Not run yet.
+   * - DR-11
+     - All ten macros have only typical Liberty, and the plan derated them by 5%
+       like the cells.
+     - high
+     - 10% early and late on the ten instances, with the reason written.
+     - Sign-off ``sdc`` check, in every early run.
+   * - DR-12
+     - The macros' address, data and mask pins carry a 40 ps slew limit that no
+       sky130hd driver meets at ss.
+     - high
+     - A strong buffer within 10 um of each pin, a run-time Liberty copy without
+       the limit, an SDC transition we can hold, the pins listed under
+       ``[[timing.macro_pin]]``.
+     - Sign-off ``electrical`` check at ss. Not run yet (needs a routed
+       design).
+   * - DR-13
+     - Two survivor banks and the FIB ring with 60 um channels need 1,655 um
+       against 0.6 W = 1,680 um.
+     - medium
+     - The FIB ring moves to the west column and the south row holds the
+       survivor banks alone.
+     - Floorplan check in CI (macros inside the core, channel widths,
+       orientation).
+   * - DR-14
+     - Every macro has pins on all four edges, and an unused port still needs
+       its tie-offs, so a macro flush against a core edge strands pins.
+     - medium
+     - A channel of at least 25 um with rows and taps on every macro edge, and
+       unused ports tied off.
+     - Floorplan check in CI, and sign-off ``routing`` (no opens). Routing not
+       run yet.
+   * - DR-15
+     - ``scan_en`` was read as held in every mode.
+     - not taken
+     - It is 0 in ``func`` and 1 in ``shift``, so it is not held in every mode.
+       The flow's SDC leaves ``scan_en`` and ``test_mode`` free so the enable
+       tree is buffered and shift paths get hold repair.
+     - None needed.
+   * - DR-16
+     - A tuner offset of 2.49 carriers puts the transformed PRS at 0.65 of its
+       amplitude at shift 2 and 0.62 at shift 3, so noise can pick 3 and the
+       NCO gets 3.49 carriers.
+     - high
+     - The stored PRS is derotated by the fractional offset before its FFT, in
+       one pass of 1,024 cycles. Acquisition takes about 15,700 cycles.
+     - Bench run ``offsets`` with the ``offset_near_half`` case (+2,490 Hz,
+       12 dB).
+   * - DR-17
+     - After ``presetn`` the synchronized acknowledge reads 0 while the core is
+       still finishing the old read, so the next write completes on the old
+       acknowledge and is lost.
+     - medium
+     - A drain request on its own handshake, acknowledged by the core only with
+       the old request seen low and no access pending.
+     - Bench run ``apb_reset`` with ``presetn`` during a FIB ring read.
+   * - DR-18
+     - ``presetn`` falls just before the core captures a write's address and
+       data. The synchronized request stays high for two more cycles, so the
+       core may capture a cleared payload and write zero to entry 0.
+     - medium
+     - Payload registers without reset, loaded only when a new request starts.
+       An interrupted write happens completely or not at all.
+     - Bench run ``apb_reset`` (mid-write pulses), and the ``crossings``
+       sign-off check (qualified payload).
+   * - DR-19
+     - The host rewrites an entry's frequency during its visit, and the result
+       of the old frequency is filed under the new one.
+     - medium
+     - A ``FREQ`` write clears the entry's result and abandons its visit, with
+       no result and no record.
+     - Bench run ``apb``: ``FREQ`` write to the entry under visit.
+   * - DR-20
+     - A late ``gap_ack`` for a cancelled request is taken as the answer to the
+       next one, and a frequency's result is stored under another.
+     - medium
+     - Four-phase handshake in which a falling ``gap_retune`` cancels the
+       request, ``gap_ack`` rises only while its request is high, and the
+       block waits for ``gap_ack`` low before a new request.
+     - Bench run ``gap_abort``.
+   * - DR-21
+     - The ensemble table comes up with random enable bits, and nothing clears
+       it, so the block visits frequencies nobody configured.
+     - medium
+     - The table is cleared after every ``rst_n`` release, with table accesses
+       held meanwhile, and the host reloads it.
+     - Bench run ``core_reset``: table reads 0 after release.

@@ -1,0 +1,408 @@
+Updraft-BGS plan
+================
+
+Updraft-BGS is the background scanner of the car radio SoC. While the main
+path plays, the second tuner visits other Band III frequencies whenever the
+main demodulator opens a gap window. For each enabled frequency in its table,
+the block acquires a DAB transmission mode I signal in one frame, decodes the
+FIC in the next, reads the ensemble ID from FIG 0/0, grades the link and
+streams a record to service following. It is one flat block, ``updraft_bgs``,
+in sky130hd with ten OpenRAM macros, running at 81.92 MHz with on-block
+divided clocks of 40.96 and 20.48 MHz.
+
+What is seen at the ports and in the registers is in the interface document.
+This document covers the inside: the data flow, the units, memories, clocks,
+resets, floorplan and budgets. DAB figures come from ETSI EN 300 401, "Radio
+Broadcasting Systems; Digital Audio Broadcasting (DAB) to mobile, portable and
+fixed receivers", sections 5 (FIC), 10 (energy dispersal), 11 (convolutional
+coding), 14.3 (phase reference symbol), 14.5 (QPSK mapping) and 14.6 (frequency
+interleaving).
+
+Data flow
+---------
+
+Samples arrive from the tuner DFE at 4.096 Msps on ``clk_qtr``. Capture
+decimates them 2:1, derotates them with the NCO and watches their power for the
+null symbol. From the null onwards it writes the useful samples of the symbols
+that the chain controller asks for, in natural order, into the symbol buffer.
+It never writes while the transform engine or the demodulator owns the buffer.
+Guard samples are dropped, except that the PRS guard of an acquisition frame is
+kept for the fractional frequency estimate. When the last useful sample of a
+symbol is written, the transform engine runs a 2,048-point radix-2 FFT in
+place, two butterflies a cycle. Sync and demodulation then read the bins in
+bit-reversed order together with the previous symbol's carriers, two carriers
+a cycle, and hand 4-bit soft bits through a small FIFO to the FIC decoder.
+
+A visit to one frequency takes two frames.
+
+Acquisition frame
+  Capture finds the null and writes only the phase reference symbol (PRS). Its
+  504 guard samples go to ``prev_bank0``, which is idle in this frame, and are
+  correlated with useful samples 1,544 to 2,047 as they arrive. The angle of
+  that sum gives the fractional carrier offset, within half a carrier. The
+  stored PRS is first derotated by that fractional offset, in one pass of 1,024
+  cycles, and then transformed. Without the derotation a tuner offset near half
+  a carrier (say 2.49 carriers) spreads the PRS over shifts 2 and 3 almost
+  equally, and noise can pick the wrong one. One pass over the spectrum then
+  correlates its differential products with those of the stored PRS at every
+  shift within 4 carriers, in nine parallel accumulators, and picks the integer
+  offset. The spectrum is multiplied by the conjugate of the shifted PRS, which
+  is a rotation by a multiple of 90 degrees, and transformed back. The peak of
+  the impulse response gives the timing offset, and its ratio to the mean says
+  whether the signal is DAB at all. The NCO is loaded with the integer and
+  fractional offsets and capture's symbol window is moved by the timing offset
+  before the next null.
+
+Decode frame
+  The PRS is transformed and its 1,536 carriers are stored at 8 bits in the
+  previous-carrier banks. Symbols 2 to 4 (the FIC) are transformed and
+  demodulated differentially. The FIC decoder produces 12 FIBs, and the visit
+  ends with a table update and a result record.
+
+A visit ends as "no signal" when no null is seen within the ``TIMEOUT``
+register's time (one frame and 10 ms after reset), and as "no DAB" when the
+PRS peak stays below the ``PEAK_RATIO`` threshold. A visit that starts just
+before a null takes about 8.4 million ``clk_root`` cycles, and one that just
+misses it about 16.3 million. If ``gap_window`` falls during a visit, the visit
+is abandoned as the interface document describes.
+
+The block finds each null by power and never counts the 76 symbols of a frame.
+The test signals of the bench use this. Their frames hold only the null, the
+PRS, the FIC symbols and three MSC symbols (41,040 samples at 4.096 Msps), so
+a visit takes about 1 to 2.5 million cycles in simulation instead of 8.4 to
+16.3 million.
+
+Demodulation order
+~~~~~~~~~~~~~~~~~~
+
+DAB maps bit n of a symbol to the real part, and bit n + 1,536 to the
+imaginary part, of the carrier that the frequency interleaver assigns to n.
+The interleaver is computed on the fly with the mode I recursion
+PI(i) = (13 PI(i-1) + 511) mod 2048, keeping values from 256 to 1,792 other
+than 1,024, so no table is stored. Demodulation makes two passes over the
+carriers in that order, two carriers a cycle. The first pass emits the real
+soft bits. The second emits the imaginary ones and overwrites the
+previous-carrier entry with a byte mask. Both carriers of a word are rewritten
+by the second pass, but a read of a row that port 0 is writing in the same
+cycle is held for one cycle, because OpenRAM leaves that read undefined.
+
+Soft bits are 4 bits wide, from -7 to +7, positive for a 0 bit. At
+``ACS_UNITS`` = 64 the decoder takes three soft bits every ``clk_half`` cycle,
+that is three every two ``clk_root`` cycles, and demodulation at two carriers a
+cycle keeps it fed.
+
+Units
+-----
+
+=================  ========  =============  ====================================================  =========
+Unit               Prefix    Clock          Function                                              Cells
+=================  ========  =============  ====================================================  =========
+Capture            ``cap_``  clk_qtr,       input registers, half-band 2:1 decimator (time-shared   4,500
+                             clk_root       MAC), NCO derotator, null detector, PRS guard store
+                                            and correlation, writer to the symbol buffer
+Transform engine   ``xfm_``  clk_root       2,048-point FFT and IFFT in place, two radix-2          13,000
+                                            butterflies a cycle, twiddle ROM with two reads a
+                                            cycle, four-bank buffer arbiter
+Sync and           ``dem_``  clk_root       chain controller, fractional offset (CORDIC), PRS      7,000
+demodulation                                derotation, integer offset search, product and peak
+                                            search, DQPSK two carriers a cycle, de-interleaver,
+                                            link quality
+FIC decoder        ``fic_``  clk_half,      soft-bit FIFO, depuncturing (PI 16, PI 15, tail),      12,000
+                             clk_root       branch metrics (133, 171, 145, 133 octal),
+                                            ``ACS_UNITS`` add-compare-select units, traceback on
+                                            clk_root, descrambler, FIB CRC-16, FIG 0/0 parser
+Scan control       ``scn_``  clk_root,      visit sequencer and gap handshake, ensemble table,     5,000
+                             clk_half       register file, counters, FIB ring pointers, result
+                                            formatter
+APB bridge         ``apb_``  pclk,          APB3 slave with wait states, four-phase handshake      600
+                             clk_root       into clk_root, drain after ``presetn``
+Clocks, resets     ``clk_``, all            test muxes, phase counter, clock gates, reset          300
+                   ``rst_``                 synchronizers
+=================  ========  =============  ====================================================  =========
+
+The cell figures are the estimates the plan started from, 42,000 before scan
+at ``ACS_UNITS`` = 64 and about 38,000 at 32. ``ACS_UNITS`` takes 16, 32 or 64,
+with 64/N ``clk_half`` cycles per trellis step, and it is set after the first
+synthesis to bring the count nearest 38,000. The measured counts are in the
+run records.
+
+Every SRAM, clock gate, clock mux and synchronizer sits behind a wrapper
+(``sram_512x32``, ``sram_256x32``, ``sram_1024x8``, ``clock_gate``,
+``clock_mux``, ``sync_bits``, ``reset_sync``).
+
+Memories
+--------
+
+==================  =====================================  ==========  ============================================
+Instance            Macro                                  Clock       Use
+==================  =====================================  ==========  ============================================
+``sym_bank0..3``    sky130_sram_2kbyte_1rw1r_32x512_8      clk_root    symbol buffer, 2,048 complex samples
+``prev_bank0..1``   sky130_sram_2kbyte_1rw1r_32x512_8      clk_root    previous symbol's carriers, PRS guard
+``surv_bank0..1``   sky130_sram_1kbyte_1rw1r_32x256_8      clk_root    Viterbi survivors, states 0-31 and 32-63
+``ens_table``       sky130_sram_1kbyte_1rw1r_32x256_8      clk_root    64 entries of four words, port 0 only
+``fib_ring``        sky130_sram_1kbyte_1rw1r_8x1024_8      clk_half    32 FIBs of 32 bytes that passed CRC
+==================  =====================================  ==========  ============================================
+
+A symbol-buffer word holds one complex sample, 16-bit real part in bits 31:16
+and imaginary part in bits 15:0. Sample index a (0 to 2,047) lives in bank
+{parity(a), a[0]} at row a[9:1]. In a pass that spans address bit p, the two
+butterflies of a cycle span bits p and q (q = 0, or q = 1 when p = 0), so their
+four operands differ in bit p, bit q or both. Flipping any one bit changes the
+parity, and flipping bit 0 changes a[0], so the four operands always sit in four
+different banks. For example, in the pass over bit 5 the operands 0, 32, 1 and
+33 have parities 0, 1, 1, 0 and low bits 0, 0, 1, 1, which gives banks 0, 2, 3
+and 1. Port 1 reads the four operands, and port 0 writes the four results and,
+while the engine is idle, the capture samples. Bins read two at a time in
+bit-reversed order (k and k + 1 for even k) differ in address bit 10 only, so
+they also fall in different banks.
+
+The previous-carrier banks hold carriers at 8-bit I and Q, two carriers a word.
+The 768 pairs of neighbouring carriers alternate between ``prev_bank0`` and
+``prev_bank1``. In the acquisition frame ``prev_bank0`` holds the PRS guard
+instead.
+
+The survivor banks take 64 decision bits a trellis step. Port 0 writes once a
+``clk_half`` cycle at ``ACS_UNITS`` = 64. Port 1 reads at ``clk_root`` rate, so
+the traceback makes two steps per decoded bit (depth 64, decode block 64, four
+blocks of 64 rows).
+
+The macros have typical Liberty only, so every figure that rests on them is an
+estimate, and the SDC derates the ten instances by 10% early and late. Read
+data appears after the falling clock edge, which leaves half a cycle for the
+read path. Each wrapper registers the read data beside its macro, so a request
+in cycle n returns its data in cycle n + 2. The address, data and mask inputs
+carry a 40 ps slew limit that no sky130hd driver meets at the slow corner. Each
+such pin is driven from a register through a strong buffer within 10 um of the
+pin. The flow works on a run-time copy of the Liberty without that limit, the
+SDC sets the transition we can meet, and the pins are listed under
+``[[timing.macro_pin]]`` in the sign-off configuration with that reason.
+
+Clocks
+------
+
+==============  =========================  ===========  ====================
+Clock           Source                     Period (ns)  Setup uncertainty
+==============  =========================  ===========  ====================
+``clk_root``    port                       12.207       0.366
+``clk_half``    gate, 1 in 2 root edges    24.414       0.732
+``clk_qtr``     gate, 1 in 4 root edges    48.828       1.465
+``pclk``        port, asynchronous         20.000       0.600
+``scan_clk``    port, shift mode only      50.000       1.500
+==============  =========================  ===========  ====================
+
+Setup uncertainty is 3% of the capturing clock's period. Hold uncertainty is
+50 ps everywhere, and derates are 5% early and late on cells and nets (10% on
+the SRAMs).
+
+``clk_root`` and ``scan_clk`` meet in one ``clock_mux`` selected by
+``test_mode``, and its output is the root of every synchronous tree. The
+dividers are clock gates, not toggle flops. A two-bit phase counter p on
+``clk_root`` enables the half gates when p is 1 or 3 and the quarter gate when p
+is 3, so the divided clocks rise on ``clk_root`` edges with 25% and 12.5% duty
+cycles, and a common edge of all three follows p = 3. The root domain passes
+through the same gate cell held open. Every register therefore sits behind
+exactly one ``sdlclkp`` of the same size, so the three domains match at both
+corners. The functional gating of each unit is folded into the same gate
+(enable = phase and unit active), so gates stay at one level.
+
+==================  ====================  ==========================================
+Gate                Enable                Loads
+==================  ====================  ==========================================
+``u_gate_root``     open                  root registers
+``u_gate_root_sram`` open                 clock pins of the nine clk_root SRAMs
+``u_gate_xfm``      engine active         transform engine
+``u_gate_dem``      demodulator active    demodulator datapath
+``u_gate_half``     p is 1 or 3           clk_half registers
+``u_gate_half_sram`` p is 1 or 3          ``fib_ring`` clock pins
+``u_gate_acs``      p is 1 or 3, decoding ACS array
+``u_gate_qtr``      p is 3                capture
+==================  ====================  ==========================================
+
+In ``test_mode`` every gate's test enable holds it open, which is the divider
+bypass. ``pclk`` has its own ``clock_mux`` with ``scan_clk``.
+
+``clk_half`` and ``clk_qtr`` are generated clocks at the outputs of their gates,
+with ``-edges {1 2 5}`` and ``{1 2 9}`` against ``clk_root``. A path between the
+synchronous clocks carries no false path or group, and is timed at one
+``clk_root`` period, which the RTL never relies on exceeding. A multicycle path
+would be allowed only where the capturing register is enabled on a known
+phase of the counter, with its enable named and a bench assertion, and the
+design uses none.
+
+Phase changes
+~~~~~~~~~~~~~
+
+``dfe_sync`` is a one-cycle pulse on ``clk_root``. When it is sampled at edge
+E0, the common rising edges of all three clocks fall on E1 + 4m. If the counter
+is already in that phase, nothing changes. Otherwise the edge at E1 fires as it
+was already scheduled, because its gate enable was latched before E0 was seen.
+The counter is then loaded so that E5 is a common edge, and the half and
+quarter gates skip every edge from E2 to E4. A divided period can therefore
+grow but never shrink, and ``res_phase``, which comes from the same counter,
+never announces an edge that is then skipped.
+
+An example: the counter reads 1 after E0. The half gate fires at E1 as
+scheduled. The counter is loaded with 0 at E1 and counts 1, 2 and 3 at E2 to
+E4. The half edge that p = 1 would give at E3 is suppressed, so the next half
+and quarter edges are at E5. The half period around the change is 4 root
+cycles instead of 2.
+
+After ``rst_n`` is released, and after every phase change, capture ignores
+samples until a ``dfe_sync`` has set the counter and one full ``clk_qtr``
+period has passed.
+
+Clock tree
+~~~~~~~~~~
+
+SRAM clock pins have their own drivers from their own always-open gate, apart
+from the register trees. Large register groups (the butterfly pipeline, the
+ACS array, capture) get a trunk with ribs from their gate, following the
+trunk-and-rib method of "Fishbone clock networks for ten-million-gate blocks".
+Smaller groups use the tree builder under their gate. The test mux sits at the
+``clk_root`` pin and the gate row just north of it, so each gate drives its own
+trunk of clkbuf_16 on met3 and met4.
+
+The insertion budget at the slow corner, from OpenSTA figures of 0.47 ns for a
+clkbuf_16 stage driving 1 mm of met4 and 0.71 ns for 2 mm:
+
+==========================================  ===========
+Stage                                       Budget (ns)
+==========================================  ===========
+``clk_root`` port, input net and test mux   0.6
+one clock gate (sdlclkp_4)                  0.5
+trunk up to 3.3 mm, about 0.4 ns a mm       1.4
+rib and leaf buffer                         0.5
+total insertion                             3.0
+==========================================  ===========
+
+The limit is 3.5 ns. It holds only if no clocked pin lies more than 3.3 mm
+(Manhattan) from the ``clk_root`` pin, which is why the northwest corner of the
+north leg holds no macro. Skew within a domain is aimed at 0.4 ns against a
+limit of 0.6 ns. The arrival difference between a root register and a half or
+quarter register on a crossing path must stay within 0.5 ns at both corners,
+and the matching gates make that a matter of matching trunk lengths.
+
+Resets
+------
+
+``rst_n`` resets the core, that is the ``clk_root``, ``clk_half`` and
+``clk_qtr`` domains. It is asserted asynchronously and released by a
+``reset_sync`` in each domain. The root domain leaves reset first and starts the
+phase counter, then the half and quarter domains leave reset two of their own
+cycles later. ``presetn`` resets the APB front end alone. In ``test_mode`` every
+synchronized reset is held released.
+
+The APB bridge crosses into ``clk_root`` with a four-phase request and
+acknowledge, each through a two-flop synchronizer. The address, write flag and
+write data sit in registers without reset that load only when a new request
+starts, so the core side always captures a stable payload even when ``presetn``
+falls after the request was raised. A write that had reached the core
+therefore happens completely, and one that had not never happens. After
+``presetn`` is released the front end raises a drain request on its own
+handshake, and the core acknowledges it only once it sees the old request low
+and has no access pending. The front end raises no APB request before that, so
+a new transfer can never complete on the acknowledge of an old one, whether
+that acknowledge was already high or still to come.
+
+Scan
+----
+
+The RTL declares ``scan_in[7:0]`` and ``scan_out[7:0]``, with ``scan_out`` tied
+low. The flow replaces flops with scan flops and stitches eight chains by
+location, balanced in length, with lockup latches where a chain crosses
+between clock-tree branches, and no chain ending on a synchronizer's first
+stage. In shift mode (``test_mode`` 1, ``scan_en`` 1) every register runs on
+``scan_clk`` through the muxes and the open gates.
+
+Floorplan
+---------
+
+The outline is a rectangle W by H with the tuner DFE notched out of the
+northeast corner, 0.40 W wide and 0.35 H tall. The L keeps 1 - 0.40 x 0.35 =
+0.86 of the bounding box. The macros take 2.48 mm2 (six 683 x 417 um, three 480
+x 398 um and one 455 x 446 um). With about 0.5 mm2 of cells at 45% utilization
+the cells need 1.1 mm2, and the L core comes to about 6.6 mm2 with the channels,
+so the bounding box is near 2.8 by 2.8 mm. The outline is fixed at RTL freeze
+from the synthesized area.
+
+.. code-block:: text
+
+    y=H +--------------------------+
+        | gap I/O     | prev_bank1 |   north leg
+        |-------------+------------|   (gap pins on north edge)
+        | sym_bank3   | sym_bank2  | dfe_sync
+   0.65H|             +------------+------------------+ notch edge: dfe samples
+        | ens_table      xfm + dem | sym_bank0        |
+        | fib_ring     (at corner) | sym_bank1        |  east leg
+        | scan ctrl    FIC decoder | prev_bank0       |
+        |   surv_bank0 | surv_bank1                   |
+    y=0 +---------------------------------------------+
+        x=0  res_*   clk_root, test ports      0.6W          x=W
+
+The six transform banks sit around the inner corner of the L, in the first
+slots of each leg, and the transform engine and demodulation sit in the body at
+that corner, so the engine reaches every bank within about 1 mm. The survivor
+banks sit along the south edge with the FIC decoder above them. Scan control
+sits on the west side with the FIB ring, the ensemble table and the APB pins.
+The ``clk_root`` pin sits on the south edge near x = 0.38 W, between the survivor
+banks, with the test mux and gate row just inside it.
+
+Every macro has signal pins on all four edges (port 0 mostly south and west,
+port 1 mostly north and east, and some of each on the south edge), and an
+unused port still needs its tie-offs. So every macro keeps a channel of at
+least 25 um with rows and taps on every edge, and banks that use both ports
+keep at least 60 um where their data buses face. The south row then holds
+the two survivor banks alone: two 480 um macros with their channels need about
+1.1 mm, well inside 0.6 W. Macros are placed R0 or MX only, with their top
+edges about 0.8 um above a multiple of 6.9 um. Channel mouths get soft
+blockages.
+
+Signals route on met1 to met4. met5 carries power only. The grid is met1
+rails, met4 and met5 stripes, and a met4 and met5 ring around the L. Each
+macro's met3 and met4 supply pins join met5. The block's supply pins are the
+ring's met5 segments, and IR drop is computed from those feed points.
+
+Budgets
+-------
+
+============================================  ==========================================  ==============
+Budget                                        Figure                                      Limit
+============================================  ==========================================  ==============
+FIC symbol, last useful sample to last soft   11 passes of 512 cycles (5,632), about 150  20,160 cycles
+bit taken by the decoder, ``ACS_UNITS`` = 64  of drain, about 2,070 of demodulation
+                                              paced by the decoder: about 7,900
+the same at ``ACS_UNITS`` = 32 and 16         about 9,900 and 14,100                      20,160 cycles
+acquisition PRS                               derotation 1,024, FFT 5,800, search 1,024,  20,160 cycles
+                                              product 1,024, IFFT 5,800, peak 1,024:
+                                              about 15,700
+Viterbi rate                                  64/N ``clk_half`` cycles per trellis step   4 at most
+SRAM read path                                falling edge plus 0.58 ns (0.53 ns and the  half of
+                                              10% derate) to a register within 100 um     12.2 ns
+butterfly multipliers                         16 by 16, three pipeline stages             one cycle each
+ACS update with trellis wiring                one ``clk_half`` cycle, compact group       24.4 ns
+IR drop, static, per rail                     see below                                   3% of 1.8 V
+============================================  ==========================================  ==============
+
+The guard interval is 504 samples at 2.048 Msps, that is 504 x 40 = 20,160
+``clk_root`` cycles. It is the time between the last useful sample of one symbol
+and the first useful sample of the next, which capture must be able to write.
+A FIC symbol of 3,072 bits, punctured at rate 1/3 in most blocks, needs about
+1,036 trellis steps, and at ``ACS_UNITS`` = 64 that is 1,036 ``clk_half``
+cycles, or 2,072 ``clk_root`` cycles. At N = 32 it doubles to about 4,100 and
+at N = 16 to about 8,300, which gives the other two rows.
+
+The IR limit is 54 mV on each rail. The ten SRAMs count 2.5 mW each, 25 mW in
+all. Because the block sits in a hierarchy, the SoC's own grid takes a share of
+the same 3% on its way to our ring, so the block is designed to stay near half
+of it.
+
+Figures the bench prints
+------------------------
+
+The workload run prints ``FIGURE symbol_cycles N``, the largest transform and
+demodulation time of any symbol of the visit in ``clk_root`` cycles, and
+``FIGURE viterbi_cycles_per_bit X``, busy ``clk_half`` cycles over decoded bits.
+Both come from the performance registers, which the bench reads over APB and
+checks against what it sees at the ports (every FIB decoded, nothing dropped
+or overrun). ``symbol_cycles`` covers every symbol that the transform engine
+handles, acquisition PRS included.
