@@ -220,7 +220,7 @@ Entry e (0 to 63) holds four words at 0x400 + 16e:
 Word   Name          Fields
 =====  ============  ==========================================================================
 0      ``FREQ``      [31] ``ENABLE``, [15:0] frequency code for ``gap_freq``
-1      ``RESULT``    [31:16] ensemble ID, [20] interrupted, [11:8] FIBs with good CRC in the
+1      ``RESULT``    [31:16] ensemble ID, [12] interrupted, [11:8] FIBs with good CRC in the
                      last visit, [2:0] status
 2      ``QUALITY``   [31:16] measured carrier offset, signed, in 1/256 carrier (3.906 Hz),
                      [15:0] link quality (mean squared phase error, see the plan)
