@@ -169,7 +169,10 @@ module scn_format
             res_valid      <= 1'b1;
             bytes_to_issue <= {fibs, 5'd0};
             words_left     <= {fibs, 3'd0};
-            state          <= fibs == 4'd0 ? F_IDLE : F_FIBS;
+            if (fibs == 4'd0)
+              state <= F_IDLE;
+            else
+              state <= F_FIBS;
           end
 
         default:

@@ -1,0 +1,55 @@
+# Project checks beside sign-off, each with a bad case that it must reject
+CHECKS_BUILD := build/checks
+CLOCK_DB ?= $(RESULTS)/4_cts.odb
+CLOCK_SPEF ?=
+CHECK_NETLIST ?=
+
+.PHONY: check_four_state check_four_state_bad check_clock_report check_clock_report_bad check_scan_shift check_scan_shift_bad
+
+check_four_state:
+	scripts/four_state.sh
+
+# A copy of the RTL without the reset of gap_retune
+check_four_state_bad:
+	@rm -rf $(CHECKS_BUILD)/four_state_bad && mkdir -p $(CHECKS_BUILD)/four_state_bad/rtl
+	@cp rtl/*.sv $(CHECKS_BUILD)/four_state_bad/rtl/
+	@sed -i -f tests/cases/four_state_bad/scn_sequencer.sed $(CHECKS_BUILD)/four_state_bad/rtl/scn_sequencer.sv
+	@! cmp -s rtl/scn_sequencer.sv $(CHECKS_BUILD)/four_state_bad/rtl/scn_sequencer.sv
+	@if scripts/four_state.sh $(CHECKS_BUILD)/four_state_bad/rtl > $(CHECKS_BUILD)/four_state_bad/check.log 2>&1; then \
+	    echo "four_state accepted the bad case"; exit 1; fi
+	@grep -q "^FAIL .*: gap_retune is x" $(CHECKS_BUILD)/four_state_bad/check.log || { \
+	    tail -n 20 $(CHECKS_BUILD)/four_state_bad/check.log; echo "four_state failed the bad case for another reason"; exit 1; }
+	@echo "four_state rejected the bad case for gap_retune"
+
+check_clock_report:
+	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=ss_100C_1v60 openroad -no_init -exit scripts/clock_report.tcl
+	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=ff_n40C_1v95 openroad -no_init -exit scripts/clock_report.tcl
+
+# A small placed block whose clk_half gate drives six extra buffers
+check_clock_report_bad:
+	@rm -rf $(CHECKS_BUILD)/clock_report_bad && mkdir -p $(CHECKS_BUILD)/clock_report_bad
+	@CLOCK_DB=$(CHECKS_BUILD)/clock_report_bad/clock_skewed.odb openroad -no_init -exit tests/cases/clock_report_bad/place.tcl \
+	    > $(CHECKS_BUILD)/clock_report_bad/place.log 2>&1 || { tail -n 20 $(CHECKS_BUILD)/clock_report_bad/place.log; exit 1; }
+	@if CLOCK_DB=$(CHECKS_BUILD)/clock_report_bad/clock_skewed.odb CLOCK_SDC=tests/cases/clock_report_bad/clock_skewed.sdc \
+	    CLOCK_OUT=$(CHECKS_BUILD)/clock_report_bad openroad -no_init -exit scripts/clock_report.tcl \
+	    > $(CHECKS_BUILD)/clock_report_bad/check.log 2>&1; then \
+	    echo "clock_report accepted the bad case"; exit 1; fi
+	@grep -q "^FAIL 2 crossings differ by more than 0.500 ns" $(CHECKS_BUILD)/clock_report_bad/check.log || { \
+	    tail -n 20 $(CHECKS_BUILD)/clock_report_bad/check.log; echo "clock_report failed the bad case for another reason"; exit 1; }
+	@echo "clock_report rejected the bad case for both crossings"
+
+check_scan_shift:
+	scripts/scan_shift.sh $(CHECK_NETLIST)
+
+# Eight intact chains must pass, and the same netlist with chain 5 cut must fail on that chain
+check_scan_shift_bad:
+	@rm -rf $(CHECKS_BUILD)/scan_shift_bad && mkdir -p $(CHECKS_BUILD)/scan_shift_bad
+	@scripts/scan_shift.sh tests/cases/scan_shift_bad/updraft_bgs_chains.v > $(CHECKS_BUILD)/scan_shift_bad/intact.log 2>&1 || { \
+	    cat $(CHECKS_BUILD)/scan_shift_bad/intact.log; echo "scan_shift rejected the intact chains"; exit 1; }
+	@sed -f tests/cases/scan_shift_bad/cut_chain5.sed tests/cases/scan_shift_bad/updraft_bgs_chains.v \
+	    > $(CHECKS_BUILD)/scan_shift_bad/updraft_bgs_cut.v
+	@if scripts/scan_shift.sh $(CHECKS_BUILD)/scan_shift_bad/updraft_bgs_cut.v > $(CHECKS_BUILD)/scan_shift_bad/check.log 2>&1; then \
+	    echo "scan_shift accepted the cut chain"; exit 1; fi
+	@grep -q "^FAIL chain 5: no bit came through" $(CHECKS_BUILD)/scan_shift_bad/check.log || { \
+	    cat $(CHECKS_BUILD)/scan_shift_bad/check.log; echo "scan_shift failed the cut netlist for another reason"; exit 1; }
+	@echo "scan_shift passed the intact chains and rejected the cut chain 5"
