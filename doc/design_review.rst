@@ -67,8 +67,9 @@ current design. The run records name the runs.
      - high
      - Common edges at E1 + 4m. E1 fires as scheduled, E2 to E4 are skipped, and
        nothing changes when already in phase.
-     - Bench run ``dfe_sync`` at all four phases during a streamed record, and
-       assertions that no divided period is shorter than nominal.
+     - Bench run ``offsets``, which pulses ``dfe_sync`` at all four phases during
+       a stalled record, and assertions that no divided period is shorter than
+       nominal.
    * - DR-7
      - After ``rst_n`` alone the phase counter restarts anywhere, so the block
        samples the DFE up to 3 cycles off its phase and never recovers.

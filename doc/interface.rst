@@ -146,9 +146,10 @@ Entries are visited in ascending order from the entry after the last one
 visited, skipping entries whose enable bit is 0, and wrapping from 63 to 0.
 With no enabled entry the block stays idle.
 
-A visit starts only when the FIB ring has room for the twelve FIBs of a frame.
-While the result stream is stalled and the ring is full, the scanner waits,
-and ``STATUS.RING_WAIT`` shows it.
+A visit starts only when the FIB ring has room for the twelve FIBs of a frame
+and fewer than two finished records are waiting for the stream. While the
+result stream is stalled and either is not the case, the scanner waits, and
+``STATUS.RING_WAIT`` shows it.
 
 Result stream
 -------------

@@ -146,7 +146,7 @@ module dem_top
     .xfm_done         (xfm_done),
     .prev_grant       (prev_grant),
     .multiplier_diff  (multiplier_diff),
-    .symbol_active    (symbol_active),
+    .symbol_active    (fic_symbol),
     .cordic_start     (cordic_start),
     .cordic_busy      (cordic_busy),
     .angle            (angle),
@@ -275,6 +275,19 @@ module dem_top
     .phase_error_sum (phase_error_sum),
     .amplitude_sum   (amplitude_sum)
   );
+
+  // Starvation counts only once the symbol's first soft bits have left the pipeline
+  logic fic_symbol, soft_seen;
+
+  always_ff @(posedge clk_root_g or negedge rst_root_n)
+    if (!rst_root_n)
+      soft_seen <= 1'b0;
+    else if (!fic_symbol)
+      soft_seen <= 1'b0;
+    else if (soft_valid && soft_ready)
+      soft_seen <= 1'b1;
+
+  assign symbol_active = fic_symbol && soft_seen;
 
   // Buffer reads; only one of the two units runs at a time
   for (genvar port = 0; port < 2; port++) begin : g_read

@@ -257,7 +257,7 @@ module fic_top
       half_busy <= 1'b0;
       half_starve <= 1'b0;
     end else begin
-      half_busy <= acs_clk_en || (half_run && block_open);
+      half_busy <= acs_clk_en || (half_run && !metric_valid && depuncture_waiting && symbol_active_half);
       half_starve <= half_run && !metric_valid && depuncture_waiting && symbol_active_half;
     end
 
