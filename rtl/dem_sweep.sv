@@ -1,8 +1,8 @@
 // Passes over the symbol buffer, two words a cycle. Derotate removes the fractional
 // frequency offset from the PRS samples in place, search correlates the differential
 // phases of adjacent bins with those of the PRS for shifts -4..+4, and product writes
-// Y[k+s] conj(PRS[k]) to bin k. Measure and peak add up magnitudes, and peak also keeps
-// the largest one.
+// Y[k] conj(PRS[k-s]) to sample index k, so the IFFT gets its bins in natural order.
+// Measure and peak add up magnitudes, and peak also keeps the largest one.
 module dem_sweep
   import xfm_pkg::*;
   import dem_pkg::*;
@@ -98,8 +98,8 @@ module dem_sweep
         first = SEARCH_FIRST;
       end
       SWEEP_PRODUCT: begin
-        total = 11'd1025;
-        first = -11'sd1024 + 11'($signed({shift[3:1], 1'b0}));
+        total = 11'd1024;
+        first = '0;
       end
       SWEEP_MEASURE: begin
         total = 11'd769;
@@ -134,9 +134,67 @@ module dem_sweep
     end
   end
 
+  // Product reads. The FFT leaves bin k at index bitrev(k) and the IFFT needs it at k,
+  // so each index takes the product of the bin read from its bit-reversed partner. With
+  // index {a, m, b} and r the reverse of m, cross reads the partners {0, m, 1} and
+  // {1, r, 0} together. Low reads {0, m, 0} and {1, m, 1}, and high then reads their
+  // partners {0, r, 0} and {1, r, 1}, only while m <= r. Every index is read once and
+  // before its new value is written, and the pass takes 1024 cycles.
+  typedef enum logic [1:0] {
+    EXCHANGE_CROSS,
+    EXCHANGE_LOW,
+    EXCHANGE_HIGH
+  } exchange_t;
+
+  exchange_t        exchange;
+  logic [8:0]       middle, middle_reversed;
+  logic [1:0][10:0] exchange_addr;
+
+  always_comb
+    for (int i = 0; i < 9; i++)
+      middle_reversed[i] = middle[8-i];
+
+  always_comb
+    case (exchange)
+      EXCHANGE_CROSS: exchange_addr = {{1'b1, middle_reversed, 1'b0}, {1'b0, middle, 1'b1}};
+      EXCHANGE_LOW:   exchange_addr = {{1'b1, middle, 1'b1}, {1'b0, middle, 1'b0}};
+      default:        exchange_addr = {{1'b1, middle_reversed, 1'b1}, {1'b0, middle_reversed, 1'b0}};
+    endcase
+
+  always_ff @(posedge clk)
+    if (start) begin
+      exchange <= EXCHANGE_CROSS;
+      middle   <= '0;
+    end else if (active) begin
+      case (exchange)
+        EXCHANGE_CROSS:
+          if (middle <= middle_reversed)
+            exchange <= EXCHANGE_LOW;
+          else
+            middle <= middle + 9'd1;
+        EXCHANGE_LOW:
+          if (middle < middle_reversed) begin
+            exchange <= EXCHANGE_HIGH;
+          end else begin
+            exchange <= EXCHANGE_CROSS;
+            middle   <= middle + 9'd1;
+          end
+        default: begin
+          exchange <= EXCHANGE_CROSS;
+          middle   <= middle + 9'd1;
+        end
+      endcase
+    end
+
   assign rd_en = {active, active};
-  assign rd_addr[0] = natural_order ? lead : bit_reverse(lead);
-  assign rd_addr[1] = natural_order ? (lead | 11'd1) : bit_reverse(lead | 11'd1);
+
+  always_comb
+    if (mode == SWEEP_PRODUCT)
+      rd_addr = exchange_addr;
+    else if (natural_order)
+      rd_addr = {lead | 11'd1, lead};
+    else
+      rd_addr = {bit_reverse(lead | 11'd1), bit_reverse(lead)};
 
   logic [LAST_STAGE:1] pipe;
 
@@ -153,33 +211,46 @@ module dem_sweep
 
   // Position of the data stage and the pair read before it
   logic [10:0]      back;
-  logic             have_previous;
-  logic [1:0][31:0] previous_pair;
+  logic [31:0]      previous_upper;
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      back <= (mode == SWEEP_PRODUCT) ? -11'sd1024 : first;
-      have_previous <= 1'b0;
-    end else if (data_valid) begin
-      have_previous <= 1'b1;
-      if (mode != SWEEP_PRODUCT || have_previous)
-        back <= back + 11'd2;
-    end
+    if (start)
+      back <= first;
+    else if (data_valid)
+      back <= back + 11'd2;
     if (data_valid)
-      previous_pair <= rd_data;
+      previous_upper <= rd_data[1];
   end
 
-  // PRS of a carrier pair
-  logic [10:0] search_carrier, lookup_carrier;
-  logic [1:0]  prs_active;
-  logic [1:0][1:0] prs_turns;
+  // Product destinations and their PRS carriers k - s, carried to the data stage
+  logic [1:0][10:0] product_index [1:DATA_STAGE];
+  logic [1:0][10:0] product_carrier [1:DATA_STAGE];
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      product_index[1][lane]   <= bit_reverse(exchange_addr[lane]);
+      product_carrier[1][lane] <= bit_reverse(exchange_addr[lane]) - 11'($signed(shift));
+    end
+    for (int stage = 2; stage <= DATA_STAGE; stage++) begin
+      product_index[stage]   <= product_index[stage-1];
+      product_carrier[stage] <= product_carrier[stage-1];
+    end
+  end
+
+  // PRS of the two carriers of the data stage
+  logic [10:0]      search_carrier, lookup_carrier;
+  logic [1:0][10:0] lane_carrier;
+  logic [1:0]       prs_active;
+  logic [1:0][1:0]  prs_turns;
 
   assign lookup_carrier = (mode == SWEEP_SEARCH) ? search_carrier + 11'd6 : back;
 
   always_comb
     for (int lane = 0; lane < 2; lane++) begin
-      prs_active[lane] = carrier_active(lookup_carrier + 11'(lane));
-      prs_turns[lane]  = prs_phase(lookup_carrier + 11'(lane));
+      lane_carrier[lane] = (mode == SWEEP_PRODUCT) ? product_carrier[DATA_STAGE][lane]
+                                                   : lookup_carrier + 11'(lane);
+      prs_active[lane]   = carrier_active(lane_carrier[lane]);
+      prs_turns[lane]    = prs_phase(lane_carrier[lane]);
     end
 
   // Derotation phase, 2^-27 turn, started half a table step up so truncation rounds
@@ -216,8 +287,8 @@ module dem_sweep
         SWEEP_SEARCH: begin
           mul_a_re[0] <= slice_wide(rd_data[0][31:16]);
           mul_a_im[0] <= slice_wide(rd_data[0][15:0]);
-          mul_b_re[0] <= slice_narrow(previous_pair[1][31:16]);
-          mul_b_im[0] <= slice_narrow(previous_pair[1][15:0]);
+          mul_b_re[0] <= slice_narrow(previous_upper[31:16]);
+          mul_b_im[0] <= slice_narrow(previous_upper[15:0]);
           mul_a_re[1] <= slice_wide(rd_data[1][31:16]);
           mul_a_im[1] <= slice_wide(rd_data[1][15:0]);
           mul_b_re[1] <= slice_narrow(rd_data[0][31:16]);
@@ -226,17 +297,12 @@ module dem_sweep
         default: ;
       endcase
 
-  // Buffer writes: derotated samples, or the product with the conjugate PRS
-  // Reads are pairs aligned on even bins, so for odd s the pair Y[c+s], Y[c+s+1] takes the
-  // upper word of the previous read and the lower word of this one. Writes trail the
-  // reads of the same bins by at least three cycles for every s in -4..+4, so the
-  // product can be written in place.
+  // Buffer writes: derotated samples, or the product with the conjugate PRS. Taking the
+  // PRS at k - s instead of the bin at k + s shifts the product by s bins, which only
+  // turns the phase of the impulse response. A product write trails the read of its
+  // index by at least three cycles.
   logic        write_valid;
   logic [9:0]  derotate_pair;
-  logic [1:0][31:0] product_input;
-
-  assign product_input[0] = shift[0] ? previous_pair[1] : previous_pair[0];
-  assign product_input[1] = shift[0] ? rd_data[0] : previous_pair[1];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -245,7 +311,7 @@ module dem_sweep
       write_valid <= 1'b0;
     else
       write_valid <= (mode == SWEEP_DEROTATE && pipe[PRODUCT_STAGE])
-                     || (mode == SWEEP_PRODUCT && data_valid && have_previous);
+                     || (mode == SWEEP_PRODUCT && data_valid);
 
   always_ff @(posedge clk) begin
     if (start)
@@ -258,10 +324,10 @@ module dem_sweep
         wr_data[lane] <= {saturate_16(($signed(mul_re[lane]) + 21'sd4) >>> 3),
                           saturate_16(($signed(mul_im[lane]) + 21'sd4) >>> 3)};
     end else if (mode == SWEEP_PRODUCT && data_valid) begin
-      wr_addr[0] <= bit_reverse(back);
-      wr_addr[1] <= bit_reverse(back | 11'd1);
-      for (int lane = 0; lane < 2; lane++)
-        wr_data[lane] <= prs_active[lane] ? rotate_back(product_input[lane], prs_turns[lane]) : 32'd0;
+      for (int lane = 0; lane < 2; lane++) begin
+        wr_addr[lane] <= product_index[DATA_STAGE][lane];
+        wr_data[lane] <= prs_active[lane] ? rotate_back(rd_data[lane], prs_turns[lane]) : 32'd0;
+      end
     end
   end
 

@@ -21,7 +21,6 @@ module fic_acs_ctrl
   output logic                  acs_clk_en,
   output logic [CHUNK_BITS-1:0] chunk,
   output logic                  force_zero,
-  output logic                  block_open,
 
   // survivor word hand-over, clk_acs registers
   output logic                  survivor_toggle,
@@ -41,7 +40,6 @@ module fic_acs_ctrl
   assign acs_clk_en = run && metric_valid && (step < step_limit);
   assign metric_consume = acs_clk_en && last_chunk;
   assign force_zero = (block_step < 10'(FORCED_STEPS));
-  assign block_open = (block_step != '0);
 
   always_ff @(posedge clk_half or negedge rst_half_n)
     if (!rst_half_n) begin

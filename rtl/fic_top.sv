@@ -214,7 +214,6 @@ module fic_top
   // ACS
   logic [CHUNK_BITS-1:0]  chunk;
   logic                   force_zero;
-  logic                   block_open;
   logic                   survivor_toggle;
   logic [1:0]             survivor_tag;
   logic [STEP_WIDTH-1:0]  survivor_step;
@@ -235,7 +234,6 @@ module fic_top
     .acs_clk_en      (acs_clk_en),
     .chunk           (chunk),
     .force_zero      (force_zero),
-    .block_open      (block_open),
     .survivor_toggle (survivor_toggle),
     .survivor_tag    (survivor_tag),
     .survivor_step   (survivor_step),

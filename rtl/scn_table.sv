@@ -196,7 +196,7 @@ module scn_table
               default: begin
                 p0_en    <= 1'b1;
                 p0_we    <= 1'b1;
-                p0_mask  <= 4'b0100;
+                p0_mask  <= 4'(1 << (INTERRUPTED_BIT / 8));
                 p0_addr  <= {seq_entry, 2'd1};
                 p0_wdata <= p0_rdata | (32'd1 << INTERRUPTED_BIT);
                 seq_done <= 1'b1;

@@ -46,23 +46,28 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
   reg                  csb1_reg;
   reg [ADDR_WIDTH-1:0] addr1_reg;
 
+  // A port's output goes unknown after the hold time only at an edge that starts one
+  // of its reads, and otherwise keeps the data of its last read.
   always @(posedge clk0) begin
     csb0_reg   <= csb0;
     web0_reg   <= web0;
     wmask0_reg <= wmask0;
     addr0_reg  <= addr0;
     din0_reg   <= din0;
-    dout0      <= #(T_HOLD) {DATA_WIDTH{1'bx}};
+    if (!csb0 && web0)
+      dout0 <= #(T_HOLD) {DATA_WIDTH{1'bx}};
   end
 
   always @(posedge clk1) begin
     csb1_reg  <= csb1;
     addr1_reg <= addr1;
-    dout1     <= #(T_HOLD) {DATA_WIDTH{1'bx}};
+    if (!csb1)
+      dout1 <= #(T_HOLD) {DATA_WIDTH{1'bx}};
   end
 
   // Array access on the falling edge
-  // A port 1 read of the address that port 0 writes at the same edge returns X.
+  // A port 1 read of the address that port 0 writes at the same edge returns X. The
+  // wrapper asserts that it never happens, so the model stays silent.
   integer byte_index;
 
   always @(negedge clk0) begin

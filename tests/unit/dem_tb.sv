@@ -581,12 +581,12 @@ module dem_tb;
     errors = 0;
     for (int c = -1024; c < 1024; c++) begin
       logic [31:0] expect_word, word;
-      if (active(c)) begin
-        int y_re = spectrum_re[bin_of(c + found_shift)];
-        int y_im = spectrum_im[bin_of(c + found_shift)];
+      if (active(c - found_shift)) begin
+        int y_re = spectrum_re[bin_of(c)];
+        int y_im = spectrum_im[bin_of(c)];
         int y_re_sat = clamp(y_re, -32768, 32767);
         int y_im_sat = clamp(y_im, -32768, 32767);
-        case (prs_turns(c))
+        case (prs_turns(c - found_shift))
           0: expect_word = make_word(y_re_sat, y_im_sat);
           1: expect_word = make_word(y_im_sat, -y_re_sat);
           2: expect_word = make_word(-y_re_sat, -y_im_sat);
@@ -595,11 +595,11 @@ module dem_tb;
       end else begin
         expect_word = 32'd0;
       end
-      word = buffer_word(bit_reversed(bin_of(c)));
+      word = buffer_word(bin_of(c));
       if (word !== expect_word)
         errors++;
     end
-    check(errors == 0, {tag, $sformatf("product Y[k+s] conj(P[k]) in every bin (%0d wrong)", errors)});
+    check(errors == 0, {tag, $sformatf("product Y[k] conj(P[k-s]) at natural index k (%0d wrong)", errors)});
 
     // Impulse response
     begin

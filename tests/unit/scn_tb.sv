@@ -545,7 +545,7 @@ module scn_tb;
     check(!gap_retune, "gap_retune falls with gap_window");
     check(chain_abort_count == previous + 1 && fic_abort_count >= 1, "abandon aborts chain and decoder");
     wait_idle("visit 5");
-    check_entry(2, {16'hbeef, 4'd0, 4'd12, 5'd0, 3'd1} | 32'h0010_0000, 32'h0010_0456, 16'd2,
+    check_entry(2, {16'hbeef, 4'd0, 4'd12, 5'd0, 3'd1} | 32'h0000_1000, 32'h0010_0456, 16'd2,
                 "visit 5 abandoned");
     wait_clk(100);
     check(stream.size() == 0, "abandoned visit streams no record");
@@ -578,7 +578,7 @@ module scn_tb;
     check(!gap_retune, "FREQ write of the visited entry abandons it");
     gap_ack = 1'b0;
     wait_clk(30);
-    check_entry(5, 32'h0010_0000, 32'h0, 16'd2, "visit 6 abandoned by FREQ write");
+    check_entry(5, 32'h0000_1000, 32'h0, 16'd2, "visit 6 abandoned by FREQ write");
     read_reg(12'h014, value);
     check(value[21:16] == 6'd0 && value[4:0] == value[12:8], $sformatf("ring rolled back (RING %h)", value));
     check(stream.size() == 0, "no record for visit 6");
@@ -633,7 +633,7 @@ module scn_tb;
     wait_clk(4);
     check(!gap_retune, "clearing SCAN_ENABLE cancels the request");
     wait_idle("visit 12");
-    check_entry(40, {16'h0, 4'd0, 4'd0, 5'd0, 3'd4} | 32'h0010_0000, 32'h0007_0000, 16'd2,
+    check_entry(40, {16'h0, 4'd0, 4'd0, 5'd0, 3'd4} | 32'h0000_1000, 32'h0007_0000, 16'd2,
                 "visit 12 abandoned");
     write_reg(12'h004, 32'd1);
 
