@@ -91,6 +91,50 @@ Soft bits are 4 bits wide, from -7 to +7, positive for a 0 bit. At
 that is three every two ``clk_root`` cycles, and demodulation at two carriers a
 cycle keeps it fed.
 
+Signal processing
+~~~~~~~~~~~~~~~~~
+
+The fixed-point choices of the chain are these. The reference model in
+``model/`` follows the same algorithm in floating point with its own filter and
+detector thresholds, so it agrees with the RTL on the decoded results and on
+the offsets within rounding, not sample by sample.
+
+==========================  ===========================================================================
+Step                        Rule
+==========================  ===========================================================================
+decimator                   23-tap half-band, taps (scale 4,096) -16, 0, 41, 0, -90, 0, 183, 0, -384, 0,
+                            1,286, 2,048, 1,286, 0, -384, 0, 183, 0, -90, 0, 41, 0, -16, passband to
+                            768 kHz, at least 52 dB down from 1.28 to 2.048 MHz; gain 8, so an input at
+                            one eighth of full scale leaves at 2,048 rms
+NCO                         24-bit phase accumulator at 2.048 Msps, multiplies by exp(-j 2 pi f n / 2^24);
+                            one carrier is 2^24 / 2,048 = 8,192
+null detector               short average (time constant 32 samples) against a long one (2,048 samples);
+                            quiet while the short is below 1/8 of the long, which is then frozen; a quiet
+                            stretch of 2,048 to 3,071 samples is a null, dated 4 samples before the sample
+                            that ends it
+guard correlation           sum of guard sample times conj(useful sample n + 1,544) over the stored rows;
+                            an offset of e carriers turns it by -2 pi e
+FFT scaling                 the first S passes halve, S = msb(sum of |x| over the 2,048 samples) - 16,
+                            clamped to 0 to 11, which puts the spectrum near 2^11 rms; the IFFT halves in
+                            every pass
+integer search              differential products decided to the nearest quarter turn, nine accumulators
+                            for shifts -4 to +4, largest magnitude wins
+product and IFFT            Y[k] conj(PRS[k - s]) written at natural index k, so the IFFT sees natural
+                            order; the impulse-response peak index, wrapped to -1,024 to 1,023, is the
+                            timing offset
+"no DAB"                    the PRS is found when 8,192 x peak >= ``PEAK_RATIO`` x sum of |h| over the
+                            2,048 IFFT samples, that is a peak of at least ``PEAK_RATIO`` / 4 times the
+                            mean; noise alone gives 3 to 4, and the reset value 32 asks for 8
+stored carriers             8-bit I and Q, saturate(round(Y / 2^sh)), sh = msb(sum of |Y| over the PRS
+                            carriers) - 15, clamped to 0 to 8
+soft bits                   saturate to +-7 of round(Re or Im of y8(l) conj(y8(l-1)) / 2^ss), ss 7 or 8
+                            from the same magnitude sum; positive means a 0 bit
+link quality                65,536 x sum of | abs(Re) - abs(Im) | / sum of (abs(Re) + abs(Im)) over the
+                            4,608 FIC carriers of the frame; 0 is perfect, random phase gives about
+                            27,000, and the 20 dB test cases read about 5,200
+magnitude                   abs(z) is approximated by max(abs(re), abs(im)) + min(abs(re), abs(im)) / 2
+==========================  ===========================================================================
+
 Units
 -----
 
@@ -156,10 +200,13 @@ while the engine is idle, the capture samples. Bins read two at a time in
 bit-reversed order (k and k + 1 for even k) differ in address bit 10 only, so
 they also fall in different banks.
 
-The previous-carrier banks hold carriers at 8-bit I and Q, two carriers a word.
-The 768 pairs of neighbouring carriers alternate between ``prev_bank0`` and
-``prev_bank1``. In the acquisition frame ``prev_bank0`` holds the PRS guard
-instead.
+The previous-carrier banks hold carriers at 8-bit I and Q, two carriers a word,
+in de-interleaved order rather than by carrier index. The carrier that carries
+bit d of a symbol (d = 0 to 1,535) sits in word d/2, which is in bank
+(d/2) mod 2 at row d/4, odd d in bits 31:16 and I in the upper byte of each
+half. The two carriers that demodulation handles in a cycle therefore share a
+word or sit in different banks, and each pass takes about 1,024 cycles. In the
+acquisition frame ``prev_bank0`` holds the PRS guard instead.
 
 The survivor banks take 64 decision bits a trellis step. Port 0 writes once a
 ``clk_half`` cycle at ``ACS_UNITS`` = 64. Port 1 reads at ``clk_root`` rate, so
