@@ -5,8 +5,9 @@ The plan was read against the requirements by readers who had no part in it,
 each working concrete cases through it. Every finding below names the case that
 fails, what the plan now does about it, and the test or run that covers it. A
 second reading of the plan later added the cases numbered DR-16 to DR-21.
-The status column says whether the covering test exists and passes on the
-current design. The run records name the runs.
+The bench runs named here are the plusargs of ``design.json``. Every one of
+them passes on the current RTL, and the rows that name a layout check say
+whether it has run yet.
 
 .. list-table::
    :header-rows: 1
