@@ -29,6 +29,7 @@ class Case:
     cif_count: int = 0
     label: str = ""
     summary: str = ""
+    paths: tuple = ()
 
 
 CASES = [
@@ -43,6 +44,11 @@ CASES = [
          "Fractional offset close to half a carrier at low SNR. Without derotation of "
          "the PRS the integer search scores of shifts 2 and 3 differ by only about 7 %, "
          "with it by a factor of about 18."),
+    Case("two_paths", "dab", -1380, 20, 2200, 107, 0xA9E4, 5164, "Updraft Test E",
+         "Two paths 64 samples (31 us) apart, the later one 2 dB stronger. The null ends "
+         "with the first path and the impulse response peaks at the second, so the symbol "
+         "window moves by about the path spacing, much further than in the other cases.",
+         paths=((0, 0.8), (64, 1.0))),
     Case("noise_only", "noise", 0, 0, 0, 105,
          summary="Complex Gaussian noise at the level of the DAB cases, no signal. "
                  "No null is found, so the visit must time out."),
@@ -66,6 +72,8 @@ def build(case):
     if case.kind == "dab":
         fibs = dab.frame_fibs(case.eid, case.cif_count, case.label, services(case))
         frame = dab.test_frame(fibs, rng)
+        if case.paths:
+            frame = sum(gain * np.roll(frame, delay) for delay, gain in case.paths)
     elif case.kind == "random":
         frame = dab.test_frame(None, rng, random_prs=True)
     i, q = dab.tuner_samples(frame, case.start, case.offset_hz, case.snr_db, rng)
@@ -89,6 +97,9 @@ def describe(case):
     what = "DAB mode I" if case.kind == "dab" else "DAB-like, random carriers in place of the PRS"
     lines = [f"case {case.name}: {what}, carrier offset {case.offset_hz:+d} Hz, SNR {case.snr_db:g} dB",
              f"file starts {case.start} samples (4.096 Msps) into the null, seed {case.seed}"]
+    if case.paths:
+        lines.append("paths (delay in samples at 2.048 Msps, gain): "
+                     + ", ".join(f"({delay}, {gain:g})" for delay, gain in case.paths))
     if case.kind == "dab":
         lines.append(f"EId 0x{case.eid:04X}, CIF count {case.cif_count}, label '{case.label}'")
     return lines
@@ -136,9 +147,10 @@ null by its power and never counts symbols between nulls, so a shortened frame i
 legal input for it.
 
 Each file starts and ends inside the null symbol, so the seam of the loop falls where
-the signal power is low. The frame is made at 2.048 Msps, interpolated by 2 with a
-63-tap half-band low-pass that keeps +-768 kHz and removes the image, and then shifted
-by the tuner's carrier offset. Complex white Gaussian noise is added at the case's SNR,
+the signal power is low. The frame is made at 2.048 Msps, passed through the case's
+static paths if it has more than one, interpolated by 2 with a 63-tap half-band
+low-pass that keeps +-768 kHz and removes the image, and then shifted by the tuner's
+carrier offset. Complex white Gaussian noise is added at the case's SNR,
 measured over the occupied 1.536 MHz. The signal is scaled to an rms of 256 (1/8 of
 full scale) before rounding and saturation to 12 bits.
 

@@ -27,12 +27,12 @@ module updraft_bgs_tb;
   localparam logic [31:0] INTERRUPTED = 32'h0000_1000;
 
   localparam int STATUS_OK = 1, STATUS_NO_SIGNAL = 2, STATUS_NO_DAB = 3;
-  localparam int STEP_IDLE = 0, STEP_ACQUIRE = 2, STEP_DECODE = 3;
+  localparam int STEP_IDLE = 0, STEP_REQUEST = 1, STEP_ACQUIRE = 2, STEP_DECODE = 3, STEP_FINISH = 4;
 
   // Test signals
-  localparam int CASES = 6;
+  localparam int CASES = 7;
   localparam int WORKLOAD = 0, OFFSET_NEG455 = 1, OFFSET_PLUS2 = 2, OFFSET_NEAR_HALF = 3;
-  localparam int NOISE_ONLY = 4, NO_DAB = 5;
+  localparam int NOISE_ONLY = 4, NO_DAB = 5, TWO_PATHS = 6;
   localparam int SAMPLE_SPACE = 65536;
   localparam int EXPECT_SPACE = 128;
   localparam int FIB_WORDS = 8;
@@ -215,12 +215,17 @@ module updraft_bgs_tb;
       OFFSET_NEAR_HALF: return "offset_near_half";
       NOISE_ONLY:       return "noise_only";
       NO_DAB:           return "no_dab";
+      TWO_PATHS:        return "two_paths";
       default:          return "none";
     endcase
   endfunction
 
   function automatic logic [15:0] case_code(int index);
     return 16'h0100 + 16'(index);
+  endfunction
+
+  function automatic int case_of_code(logic [15:0] code);
+    return int'(code) - 16'h0100;
   endfunction
 
   function automatic bit file_exists(string name);
@@ -274,11 +279,22 @@ module updraft_bgs_tb;
     return expected_status(index) == STATUS_OK ? int'(expected_word(index, 2)) : 0;
   endfunction
 
-  // Carrier offset in 1/256 carrier from the model's figure in Hz (1 kHz spacing)
-  function automatic int expected_offset(int index);
-    real hertz;
-    hertz = real'($signed(expected_word(index, 3)));
-    return hertz >= 0.0 ? int'(hertz * 0.256 + 0.5) : -int'(-hertz * 0.256 + 0.5);
+  // Tuner offset of the case in 1/256 carrier (1 kHz spacing)
+  function automatic real expected_offset(int index);
+    return real'($signed(expected_word(index, 3))) * 0.256;
+  endfunction
+
+  // Mean squared phase error of the reference model's FIC products, in rad^2.
+  // Against two paths the model and the block place their windows differently,
+  // so that case has no figure.
+  function automatic real model_phase_error(int index);
+    case (index)
+      WORKLOAD:         return 0.0095;
+      OFFSET_NEG455:    return 0.0097;
+      OFFSET_PLUS2:     return 0.0101;
+      OFFSET_NEAR_HALF: return 0.0643;
+      default:          return 0.0;
+    endcase
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -398,7 +414,7 @@ module updraft_bgs_tb;
   task automatic select_source(logic [15:0] code);
     int index;
     int null_start;
-    index = int'(code) - 16'h0100;
+    index = case_of_code(code);
     source_index = 0;
     if (index >= 0 && index < CASES && case_loaded[index]) begin
       source_case = index;
@@ -895,6 +911,7 @@ module updraft_bgs_tb;
     int bad_word;
     fibs = expected_fibs(index);
     check_header(record, words, entry, expected_status(index), fibs, expected_eid(index), case_code(index), label);
+    if (words >= 3 && expected_status(index) == STATUS_OK) check_quality(record_store[record][2], index, label);
     if (int'(record_store[record][0][11:8]) != fibs) return;
     bad_fib = -1;
     bad_word = -1;
@@ -922,10 +939,34 @@ module updraft_bgs_tb;
     check_record_words(record, record_length[record], entry, index, label);
   endtask
 
+  // QUALITY of a decoded visit. In the model the guard correlation finds the
+  // offset within 1.5 Hz at 12 dB, and the field rounds to 1/256 carrier
+  // (3.9 Hz), so it stays within one unit of the tuner's offset.
+  //
+  // For a small phase error e the plan's | |Re| - |Im| | / (|Re| + |Im|) is about
+  // |e|, whose mean is sqrt(2 q / pi) for a Gaussian error of power q. The model
+  // starts its windows 32 samples inside the guard and the block at the measured
+  // timing. A window a few samples late reads higher (6 % at 2 samples and 10 %
+  // at 4 in the model), so we accept 95 % to 120 % of that figure.
+  task automatic check_quality(logic [31:0] quality, int index, string label);
+    real offset, target, expected;
+    int lowest, highest;
+    offset = real'($signed(quality[31:16]));
+    target = expected_offset(index);
+    check(offset - target <= 1.0 && target - offset <= 1.0,
+          $sformatf("%s: carrier offset %0d/256 carrier, tuner %0d Hz = %.2f/256", label, $signed(quality[31:16]),
+                    $signed(expected_word(index, 3)), target));
+    if (model_phase_error(index) == 0.0) return;
+    expected = 65536.0 * $sqrt(2.0 * model_phase_error(index) / 3.14159265);
+    lowest = int'(0.95 * expected);
+    highest = int'(1.20 * expected);
+    check(int'(quality[15:0]) >= lowest && int'(quality[15:0]) <= highest,
+          $sformatf("%s: link quality %0d within %0d to %0d", label, quality[15:0], lowest, highest));
+  endtask
+
   // Table words after a completed visit
   task automatic check_table(int record, int entry, int index, int visits, string label);
     logic [31:0] result, quality, count, expected;
-    int offset;
     read_register(table_address(entry, WORD_RESULT), result);
     read_register(table_address(entry, WORD_QUALITY), quality);
     read_register(table_address(entry, WORD_VISITS), count);
@@ -934,12 +975,7 @@ module updraft_bgs_tb;
     if (record >= 0 && record < record_count && record < RECORD_SLOTS)
       check(quality == record_store[record][2],
             $sformatf("%s: QUALITY %h equals record word 2 %h", label, quality, record_store[record][2]));
-    if (expected_status(index) == STATUS_OK) begin
-      offset = int'($signed(quality[31:16]));
-      check(offset - expected_offset(index) <= 256 && expected_offset(index) - offset <= 256,
-            $sformatf("%s: carrier offset %0d/256 carrier, model %0d Hz = %0d/256", label, offset,
-                      $signed(expected_word(index, 3)), expected_offset(index)));
-    end
+    if (expected_status(index) == STATUS_OK) check_quality(quality, index, label);
     check(count[15:0] == 16'(visits), $sformatf("%s: VISITS %0d (expected %0d)", label, count[15:0], visits));
   endtask
 
@@ -954,31 +990,159 @@ module updraft_bgs_tb;
   // ---------------------------------------------------------------------------
   // Runs
 
+  // Each byte of a word read from the write slot is its old or its new value
+  function automatic bit bytes_old_or_new(logic [31:0] data, logic [31:0] old_word, logic [31:0] new_word);
+    for (int lane = 0; lane < 4; lane++)
+      if (data[8 * lane +: 8] !== old_word[8 * lane +: 8] && data[8 * lane +: 8] !== new_word[8 * lane +: 8])
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic read_fib_word(int slot, int word, output logic [31:0] data);
+    read_register(ADDR_FIB + 12'(32 * slot + 4 * word), data);
+  endtask
+
+  // FIB window against a case's FIBs, slot by slot
+  task automatic check_fib_slots(int first_slot, int fibs, int index, string label);
+    logic [31:0] data;
+    int bad;
+    if (index < 0 || index >= CASES) begin
+      fail($sformatf("%s: no case for the slots from %0d", label, first_slot));
+      return;
+    end
+    bad = 0;
+    for (int fib = 0; fib < fibs; fib++)
+      for (int word = 0; word < FIB_WORDS; word++) begin
+        read_fib_word((first_slot + fib) % 32, word, data);
+        if (data !== expected_word(index, 5 + FIB_WORDS * fib + word)) begin
+          if (bad < 3) $display("note  %s: slot %0d word %0d reads %h, expected %h", label, (first_slot + fib) % 32,
+                                word, data, expected_word(index, 5 + FIB_WORDS * fib + word));
+          bad++;
+        end
+      end
+    check(bad == 0 && fibs > 0, $sformatf("%s: FIB window slots %0d to %0d hold the %0d FIBs (%0d words wrong)",
+                                          label, first_slot, (first_slot + fibs - 1) % 32, fibs, bad));
+  endtask
+
+  // Trellis steps of one frame: four blocks of 768 bits and 6 tail bits
+  localparam int FRAME_STEPS = 4 * (768 + 6);
+
+  // The acquisition PRS needs at least its six passes (derotation, FFT of 11
+  // passes of 512 cycles, search, product, IFFT, peak), and a FIC symbol its FFT
+  // and two demodulation passes of 768 cycles. Both must end within the guard.
+  localparam int ACQUISITION_PASSES = 4 * 1024 + 2 * 11 * 512;
+  localparam int FIC_PASSES = 11 * 512 + 2 * 768;
+  localparam int GUARD_CYCLES = 504 * 40;
+
   task automatic run_workload();
-    logic [31:0] symbol, busy, bits, starve, value;
+    logic [31:0] symbol, acquisition, busy, bits, starve, value, status, ring;
+    logic [31:0] old_words [12][FIB_WORDS];
+    int step, slot, word, reads, wrong;
     require_case(WORKLOAD);
     start_up(1);
     program_entry(9, WORKLOAD);
     start_scanning();
-    follow_visits(1, 1_900_000, "the workload record");
+
+    // Visit steps as they happen
+    arm(2000, "the first request");
+    while (retune_rises < 1) @(change);
+    disarm();
+    read_step(step, status);
+    check(step == STEP_REQUEST && status[0] && status[13:8] == 6'd9,
+          $sformatf("request step while gap_ack is pending (STATUS %h)", status));
+    arm(2000, "the first gap_ack");
+    while (tuner_acks < 1) @(change);
+    disarm();
+    read_step(step, status);
+    check(step == STEP_ACQUIRE && status[0], $sformatf("acquire step after gap_ack (STATUS %h)", status));
+    wait_step(STEP_DECODE, 1_200_000, "workload acquisition");
+
+    // The acquisition PRS is the only symbol so far
+    read_register(ADDR_PERF_SYMBOL, acquisition);
+    check(acquisition[15:0] >= ACQUISITION_PASSES && acquisition[15:0] <= GUARD_CYCLES,
+          $sformatf("acquisition PRS took %0d cycles, within %0d to %0d", acquisition[15:0], ACQUISITION_PASSES,
+                    GUARD_CYCLES));
+    write_register(ADDR_PERF_SYMBOL, 32'h0);
+
+    // The decoder fills slots 0 to 11 of the empty ring. Words of the write slot
+    // are read while it fills, so some reads meet the decoder's writes. The poll
+    // stops at the last FIB, to leave the APB free for the finish step.
+    for (int fib = 0; fib < 12; fib++)
+      for (int index = 0; index < FIB_WORDS; index++) read_fib_word(fib, index, old_words[fib][index]);
+    reads = 0;
+    wrong = 0;
+    word = 0;
+    arm(1_300_000, "the FIBs of the workload visit");
+    forever begin
+      read_register(ADDR_RING, ring);
+      if (ring[21:16] >= 11 || retune_falls > 0) break;
+      if (ring[21:16] == 0) begin
+        pause(2000);
+        continue;
+      end
+      slot = int'(ring[4:0]);
+      if (slot < 12) begin
+        read_fib_word(slot, word, value);
+        reads++;
+        if (!bytes_old_or_new(value, old_words[slot][word],
+                              expected_word(WORKLOAD, 5 + FIB_WORDS * slot + word))) begin
+          if (wrong < 3) $display("note  write slot %0d word %0d reads %h, old %h, new %h", slot, word, value,
+                                  old_words[slot][word], expected_word(WORKLOAD, 5 + FIB_WORDS * slot + word));
+          wrong++;
+        end
+        word = (word + 1) % FIB_WORDS;
+      end
+    end
+    check(wrong == 0 && reads > 0,
+          $sformatf("%0d reads of the write slot while the decoder fills it, %0d with bytes neither old nor new",
+                    reads, wrong));
+
+    // The finish step lasts about ten cycles, so only a read at once after
+    // gap_retune falls can find it. A later read must find the block idle.
+    while (retune_falls < 1) @(change);
+    disarm();
+    read_step(step, status);
+    check(status[0] ? step == STEP_FINISH : step == STEP_IDLE,
+          $sformatf("finish step or idle when gap_retune falls (STATUS %h)", status));
+    wait_records(1, 20000, "the workload record");
     check(request_log[0] == case_code(WORKLOAD), $sformatf("gap_freq %h on the first request", request_log[0]));
     check_record(0, 9, WORKLOAD, "workload");
     check_table(0, 9, WORKLOAD, 1, "workload");
     read_register(ADDR_STATUS, value);
     check(value[13:8] == 6'd9, $sformatf("STATUS entry field %0d", value[13:8]));
+    check_fib_slots(0, int'(record_store[0][0][11:8]), WORKLOAD, "workload");
 
     read_register(ADDR_PERF_SYMBOL, symbol);
     read_register(ADDR_PERF_BUSY, busy);
     read_register(ADDR_PERF_BITS, bits);
     read_register(ADDR_PERF_STARVE, starve);
-    $display("perf  symbol %0d cycles, decoder busy %0d, bits %0d, starve %0d", symbol[15:0], busy, bits, starve);
-    $display("FIGURE symbol_cycles %0d", symbol[15:0]);
+    check(symbol[15:0] >= FIC_PASSES && symbol[15:0] <= GUARD_CYCLES,
+          $sformatf("longest decode-frame symbol took %0d cycles, within %0d to %0d", symbol[15:0], FIC_PASSES,
+                    GUARD_CYCLES));
+
+    // The figure covers the acquisition PRS too
+    value = symbol[15:0] > acquisition[15:0] ? symbol : acquisition;
+    $display("perf  symbol %0d cycles (acquisition %0d, decode %0d), decoder busy %0d, bits %0d, starve %0d",
+             value[15:0], acquisition[15:0], symbol[15:0], busy, bits, starve);
+    $display("FIGURE symbol_cycles %0d", value[15:0]);
     if (bits != 0) $display("FIGURE viterbi_cycles_per_bit %.3f", real'(busy) / real'(bits));
-    check(symbol[15:0] != 0, "PERF_SYMBOL counted");
-    check(bits >= 32'(FIB_WORDS * 32 * expected_fibs(WORKLOAD)),
-          $sformatf("PERF_BITS %0d covers the %0d FIB bits", bits, 256 * expected_fibs(WORKLOAD)));
+    check(bits == 32'(FIB_WORDS * 32 * expected_fibs(WORKLOAD)),
+          $sformatf("PERF_BITS %0d, the %0d bits of the frame's FIBs", bits, 256 * expected_fibs(WORKLOAD)));
+
+    // 64/ACS_UNITS clk_half cycles per trellis step, ACS_UNITS being 16, 32 or 64
+    check(busy == FRAME_STEPS || busy == 2 * FRAME_STEPS || busy == 4 * FRAME_STEPS,
+          $sformatf("PERF_BUSY %0d is 1, 2 or 4 cycles for each of the %0d trellis steps", busy, FRAME_STEPS));
     check(starve == 0, $sformatf("PERF_STARVE %0d", starve));
     check_events(1, 0, "workload");
+
+    // Read-only counters ignore writes
+    write_register(ADDR_PERF_BITS, 32'h0);
+    write_register(ADDR_PERF_STARVE, 32'hFFFF_FFFF);
+    write_register(ADDR_PERF_EVENTS, 32'h0);
+    read_register(ADDR_PERF_BITS, value);
+    check(value == bits, $sformatf("PERF_BITS read-only (%0d)", value));
+    read_register(ADDR_PERF_EVENTS, value);
+    check(value == 32'h0000_0001, $sformatf("PERF_EVENTS read-only (%h)", value));
 
     // Clearing writes
     write_register(ADDR_PERF_BUSY, 32'hFFFF_FFFF);
@@ -993,18 +1157,20 @@ module updraft_bgs_tb;
 
   // The offset cases also carry the stream checks: the records stall until the
   // ring is full, then stream with res_ready toggling while dfe_sync moves the
-  // phase four times, and the visit after that must still decode.
+  // phase four times, and the visit after that must still decode. The two-path
+  // case comes second, and its large timing offset must not carry over into the
+  // visits after it.
   task automatic run_offsets();
     logic [31:0] status, ring;
-    int entries [3];
-    int indices [3];
+    int entries [4];
+    int indices [4];
     int shifts [4];
     int step, which, phase_requests, records;
-    int visits [3];
-    int last [3];
+    int visits [4];
+    int last [4];
     longint start;
-    entries = '{3, 17, 40};
-    indices = '{OFFSET_NEG455, OFFSET_PLUS2, OFFSET_NEAR_HALF};
+    entries = '{3, 10, 17, 40};
+    indices = '{OFFSET_NEG455, TWO_PATHS, OFFSET_PLUS2, OFFSET_NEAR_HALF};
     foreach (indices[slot]) require_case(indices[slot]);
     foreach (indices[slot]) if (!case_loaded[indices[slot]]) return;
     ready_mode = READY_LOW;
@@ -1029,6 +1195,8 @@ module updraft_bgs_tb;
     check(words_taken == 0 && res_valid === 1'b1 && gap_retune === 1'b0,
           "stream stalled on its first word and no request while the ring is full");
     check(request_count == 2, $sformatf("%0d visits before the ring filled", request_count));
+    check_fib_slots(0, 12, case_of_code(request_log[0]), "full ring, first visit");
+    check_fib_slots(12, 12, case_of_code(request_log[1]), "full ring, second visit");
 
     // Release with res_ready toggling, and move the phase four times in the first record
     ready_mode = READY_RANDOM;
@@ -1043,19 +1211,21 @@ module updraft_bgs_tb;
     end
     check(record_count == 0,
           $sformatf("four dfe_sync phases sent inside the first record (%0d words in)", current_words));
+    check_fib_slots(12, 12, case_of_code(request_log[1]), "second visit while the records stream");
+    check(record_count < 2, $sformatf("FIB window read while the records streamed (%0d words in)", words_taken));
     wait_records(2, 20000, "the stalled records");
     check(stalls > 0, $sformatf("res_ready toggled (%0d stalled clk_half edges)", stalls));
 
-    // The first visit that listens across or after the phase changes decodes too
-    follow_visits(phase_requests + 1, 2_000_000, "the visit after the phase changes");
+    // At most three visits were asked for before the phase changes, so the fourth
+    // record comes from a visit that listened across or after them
+    follow_visits($size(entries), 3_500_000, "a record from every entry");
     read_step(step, status);
     check(!status[2], $sformatf("RING_WAIT clear after the drain (STATUS %h)", status));
     records = record_count > RECORD_SLOTS ? RECORD_SLOTS : record_count;
-    visits = '{0, 0, 0};
+    visits = '{0, 0, 0, 0};
     for (int record = 0; record < records; record++) begin
-      which = 2;
-      if (request_log[record] == case_code(OFFSET_NEG455)) which = 0;
-      if (request_log[record] == case_code(OFFSET_PLUS2)) which = 1;
+      which = 0;
+      foreach (indices[slot]) if (case_of_code(request_log[record]) == indices[slot]) which = slot;
       visits[which]++;
       last[which] = record;
       check_record(record, entries[which], indices[which],
@@ -1292,12 +1462,16 @@ module updraft_bgs_tb;
   task automatic run_gap_abort();
     logic [31:0] status, result, data;
     longint edges, fall, release_cycle;
-    int step, falls, rises, records, cancels;
+    int step, falls, rises, records, cancels, bad;
     localparam logic [31:0] OLD_RESULT = 32'hC0E0_0C01;
     require_case(WORKLOAD);
     start_up(1);
     program_entry(6, WORKLOAD);
     write_register(table_address(6, WORD_RESULT), OLD_RESULT);
+    write_register(table_address(7, WORD_FREQ), 32'(case_code(NOISE_ONLY)));
+    for (int entry = 5; entry <= 8; entry++)
+      for (int word = WORD_RESULT; word <= WORD_VISITS; word++)
+        if (entry != 6) write_register(table_address(entry, word), table_pattern(entry, word) & field_mask(word));
     start_scanning();
     arm(2000, "the first gap_ack");
     while (tuner_acks < 1) @(change);
@@ -1318,6 +1492,20 @@ module updraft_bgs_tb;
     check(1, $sformatf("gap_retune falls %0d cycles after gap_window", retune_fall_cycle - fall));
     pause(4000);
     check(record_count == records && valid_edges == edges, "no record from the abandoned visit");
+
+    // The first table access after the abandon is a FREQ write to the next entry,
+    // which clears that entry's whole RESULT word and nothing else
+    write_register(table_address(7, WORD_FREQ), 32'(case_code(NOISE_ONLY)) | 32'h0000_0100);
+    read_register(table_address(7, WORD_RESULT), result);
+    check(result == 0, $sformatf("RESULT %h after a FREQ write that follows the abandon", result));
+    bad = 0;
+    for (int entry = 5; entry <= 8; entry++)
+      for (int word = WORD_RESULT; word <= WORD_VISITS; word++)
+        if (entry != 6 && !(entry == 7 && word == WORD_RESULT)) begin
+          read_register(table_address(entry, word), data);
+          if ((data & field_mask(word)) != (table_pattern(entry, word) & field_mask(word))) bad++;
+        end
+    check(bad == 0, $sformatf("the FREQ write leaves the other words of entries 5 to 8 (%0d changed)", bad));
     read_register(table_address(6, WORD_RESULT), result);
     check(result == (OLD_RESULT | INTERRUPTED),
           $sformatf("RESULT %h keeps %h with the interrupted flag", result, OLD_RESULT));
@@ -1420,7 +1608,7 @@ module updraft_bgs_tb;
     logic [31:0] data, status, result, visits;
     logic [31:0] masks [4];
     bit error, dropped;
-    int bad, falls, records;
+    int bad, falls, rises, records;
     logic [11:0] unmapped [6];
     require_case(WORKLOAD);
     require_case(NOISE_ONLY);
@@ -1434,7 +1622,7 @@ module updraft_bgs_tb;
     check(data == ID_VALUE, "ID is read-only");
     read_register(ADDR_CTRL, data);
     check(data[0] == 1'b0, $sformatf("CTRL reset %h", data));
-    write_register(ADDR_CTRL, 32'h1);
+    write_register(ADDR_CTRL, 32'hFFFF_FFFF);
     read_register(ADDR_CTRL, data);
     check(data[0] == 1'b1, "CTRL.SCAN_ENABLE writable");
     write_register(ADDR_CTRL, 32'h0);
@@ -1451,7 +1639,7 @@ module updraft_bgs_tb;
     write_register(ADDR_TIMEOUT, 32'(TIMEOUT_RESET));
     read_register(ADDR_PEAK_RATIO, data);
     check(data[7:0] == 8'(PEAK_RATIO_RESET), $sformatf("PEAK_RATIO reset %0d", data[7:0]));
-    write_register(ADDR_PEAK_RATIO, 32'h0000_00A5);
+    write_register(ADDR_PEAK_RATIO, 32'hFFFF_FFA5);
     read_register(ADDR_PEAK_RATIO, data);
     check(data[7:0] == 8'hA5, $sformatf("PEAK_RATIO writable (%h)", data));
     write_register(ADDR_PEAK_RATIO, 32'(PEAK_RATIO_RESET));
@@ -1594,11 +1782,39 @@ module updraft_bgs_tb;
     read_register(table_address(31, WORD_VISITS), data);
     check(data[15:0] - visits[15:0] >= 3 && data[15:0] - visits[15:0] <= 4,
           $sformatf("entry 31 VISITS %0d, %0d before the visits", data[15:0], visits[15:0]));
+
+    // With no entry enabled the search wraps and the block idles. The next visit
+    // still goes to the first enabled entry after the last one visited (31).
+    write_register(table_address(31, WORD_FREQ), 32'(case_code(NOISE_ONLY)));
+    pause(30000);
+    check(gap_retune === 1'b0, "no request with every entry disabled");
+    set_window(1'b0);
+    program_entry(31, NOISE_ONLY);
+    program_entry(33, WORKLOAD);
+    rises = retune_rises;
+    set_window(1'b1);
+    arm(2000, "the request after the idle search");
+    while (retune_rises <= rises) @(change);
+    disarm();
+    read_register(ADDR_STATUS, status);
+    check(gap_freq == case_code(WORKLOAD) && status[13:8] == 6'd33,
+          $sformatf("after idling, entry %0d (code %h) is visited first, expected 33", status[13:8], gap_freq));
+    set_window(1'b0);
     write_register(ADDR_CTRL, 32'h0);
     for (int record = records; record < records + 3; record++)
       check_header(record, record_length[record], 31, STATUS_NO_SIGNAL, 0, 16'h0, case_code(NOISE_ONLY),
                    $sformatf("short visit %0d", record - records));
   endtask
+
+  // Defined fields of the four table words
+  function automatic logic [31:0] field_mask(int word);
+    case (word)
+      WORD_FREQ:    return 32'h8000_FFFF;
+      WORD_RESULT:  return 32'hFFFF_1F07;
+      WORD_QUALITY: return 32'hFFFF_FFFF;
+      default:      return 32'h0000_FFFF;
+    endcase
+  endfunction
 
   function automatic logic [31:0] table_pattern(int entry, int word);
     logic [31:0] seed;
@@ -1625,11 +1841,11 @@ module updraft_bgs_tb;
     tuner_state = TUNER_IDLE;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     case (test_name)
-      "workload", "core_reset", "apb_reset", "gap_abort": needed = 6'b000001;
-      "offsets":  needed = 6'b001110;
-      "noise":    needed = 6'b110000;
-      "apb":      needed = 6'b010001;
-      default:    needed = 6'b000000;
+      "workload", "core_reset", "apb_reset", "gap_abort": needed = 7'b0000001;
+      "offsets":  needed = 7'b1001110;
+      "noise":    needed = 7'b0110000;
+      "apb":      needed = 7'b0010001;
+      default:    needed = 7'b0000000;
     endcase
     for (int index = 0; index < CASES; index++) if (needed[index]) load_case(index);
     case (test_name)
