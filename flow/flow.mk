@@ -1,0 +1,123 @@
+# Physical flow: ORFS synthesis, then the project's own OpenROAD stages.
+# Every stage keeps a hash of its inputs' contents in build/flow/NAME.hash and reruns only when that hash changes.
+
+FLOW_BUILD := build/flow
+NUM_CORES := 8
+ACS_UNITS ?=
+RTL_DIR ?= rtl
+OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+VIEWS := $(foreach m,$(SRAMS),$(FLOW_BUILD)/views/$(m).lib $(FLOW_BUILD)/views/$(m).lef)
+SDC := constraints/updraft_bgs.sdc
+SC_TT_LIB := $(FLOW_HOME)/platforms/sky130hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+SETUP := flow/setup.tcl flow/settings.tcl
+RESULTS := $(FLOW_BUILD)/results
+NETLIST := $(RESULTS)/1_synth.v
+ORFS_RESULTS := $(abspath $(FLOW_BUILD))/orfs/results/sky130hd/updraft_bgs/base
+ORFS_REPORTS := $(abspath $(FLOW_BUILD))/orfs/reports/sky130hd/updraft_bgs/base
+
+export FLOW_BUILD NUM_CORES
+
+# $(call stage,NAME,INPUT FILES,COMMAND): run COMMAND unless the inputs and settings hash as last time
+define stage
+	@mkdir -p $(FLOW_BUILD)/logs
+	@sum=$$( (sha256sum $(2); echo '$(subst ',,$(3))') | sha256sum | cut -c1-64); \
+	if [ "$$(cat $(FLOW_BUILD)/$(1).hash 2>/dev/null)" = "$$sum" ]; then \
+	    echo "$(1): inputs unchanged"; \
+	else \
+	    rm -f $(FLOW_BUILD)/$(1).hash; \
+	    echo "$(1): running, log in $(FLOW_BUILD)/logs/$(1).log"; \
+	    ( $(3) ) > $(FLOW_BUILD)/logs/$(1).log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1; }; \
+	    echo $$sum > $(FLOW_BUILD)/$(1).hash; \
+	fi
+endef
+
+.PHONY: views synth netlist floorplan pdn global_place place place_report flow images sdc_check early check_floorplan check_floorplan_bad
+
+# SRAM views for the flow
+# Liberty without the 0.04 ns input slew limit, which no sky130hd driver meets; the SDC's limit applies instead
+$(FLOW_BUILD)/views/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(dir $@)
+	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
+
+# LEF with a gate area on every input pin, so antenna repair sees the SRAM inputs
+$(FLOW_BUILD)/views/%.lef: $(SRAM_DIR)/lef/%.lef
+	@mkdir -p $(dir $@)
+	sed -e '/DIRECTION INPUT *;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+views: $(VIEWS)
+
+# Synthesis, then one flat netlist
+synth: views
+	$(call stage,synth,flow/config.mk $(VIEWS) $(sort $(wildcard $(RTL_DIR)/*.sv)),\
+	  make -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_BUILD))/orfs \
+	    RTL_DIR=$(abspath $(RTL_DIR)) VIEWS_DIR=$(abspath $(FLOW_BUILD))/views ACS_UNITS=$(ACS_UNITS) NUM_CORES=$(NUM_CORES) \
+	    do-yosys-canonicalize do-yosys)
+
+netlist: synth
+	$(call stage,netlist,flow/flatten.tcl flow/synth_report.tcl $(ORFS_RESULTS)/1_2_yosys.v,\
+	  mkdir -p $(RESULTS) $(FLOW_BUILD)/reports && \
+	  ORFS_NETLIST=$(ORFS_RESULTS)/1_2_yosys.v FLAT_NETLIST=$(NETLIST) \
+	    LIBERTY_FILES="$(SC_TT_LIB) $(filter %.lib,$(VIEWS))" yosys -q -c flow/flatten.tcl && \
+	  cp $(ORFS_REPORTS)/synth_stat.txt $(FLOW_BUILD)/reports/synth_stat.txt && \
+	  $(OPENROAD) flow/synth_report.tcl)
+
+# Floorplan, power grid and placement. The flow in CI ends at global placement.
+floorplan: netlist
+	$(call stage,floorplan,$(SETUP) flow/floorplan.tcl $(SDC) $(NETLIST) $(VIEWS),$(OPENROAD) flow/floorplan.tcl)
+
+pdn: floorplan
+	$(call stage,pdn,$(SETUP) flow/pdn.tcl $(RESULTS)/2_floorplan.odb,$(OPENROAD) flow/pdn.tcl)
+
+global_place: pdn
+	$(call stage,global_place,$(SETUP) flow/global_place.tcl $(SDC) $(RESULTS)/2_pdn.odb,$(OPENROAD) flow/global_place.tcl)
+
+place: global_place
+	$(call stage,place,$(SETUP) flow/place.tcl $(SDC) $(RESULTS)/3_1_global_place.odb,$(OPENROAD) flow/place.tcl)
+
+place_report: place
+	$(call stage,place_report,$(SETUP) flow/report.tcl $(SDC) $(RESULTS)/3_place.odb,STAGE=3_place $(OPENROAD) flow/report.tcl)
+	@cat $(FLOW_BUILD)/reports/3_place_summary.txt
+
+flow: place_report
+
+# Layout pictures for run records
+images: place
+	@for stage in 2_floorplan 3_place; do \
+	    openroad -python -exit flow/layout_image.py $(RESULTS)/$$stage.odb $(FLOW_BUILD)/reports/$$stage.svg \
+	        > $(FLOW_BUILD)/logs/image_$$stage.log 2>&1 && \
+	    convert $(FLOW_BUILD)/reports/$$stage.svg $(FLOW_BUILD)/reports/$$stage.png && \
+	    echo "$(FLOW_BUILD)/reports/$$stage.png"; \
+	done
+
+# Constraints in each mode on the placed database, in our own session
+sdc_check: place
+	@for mode in func shift flow; do \
+	    SDC_MODE=$$mode $(OPENROAD) flow/check_sdc.tcl > $(FLOW_BUILD)/logs/sdc_$$mode.log 2>&1 \
+	        || { tail -5 $(FLOW_BUILD)/logs/sdc_$$mode.log; exit 1; }; \
+	    grep -E "^(check_setup|ss_|ff_)" $(FLOW_BUILD)/logs/sdc_$$mode.log; \
+	done
+
+# Constraints and taps against the sign-off limits, on the placed database
+early: place
+	signoff run signoff/updraft_bgs.toml --early $(RESULTS)/3_place.odb --out $(FLOW_BUILD)/early
+
+# Floorplan check on the placed design, and on a bad case that it must reject
+CHECK_FLOORPLAN := openroad -python -exit scripts/check_floorplan.py
+KIT_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+BAD_CASE := tests/cases/floorplan_bad
+
+check_floorplan: place
+	$(CHECK_FLOORPLAN) $(RESULTS)/3_place.odb flow/settings.tcl
+
+# The bad case has sym_bank2 turned R90 and gap_ack on the south edge: both must be caught
+check_floorplan_bad: views
+	@mkdir -p $(FLOW_BUILD)/logs
+	@LEFS="$(KIT_LEFS) $(filter %.lef,$(VIEWS))" $(CHECK_FLOORPLAN) $(BAD_CASE)/floorplan.def flow/settings.tcl \
+	    > $(FLOW_BUILD)/logs/check_floorplan_bad.log 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL|NOTE)" $(FLOW_BUILD)/logs/check_floorplan_bad.log; \
+	if [ $$status -eq 0 ]; then echo "check_floorplan accepted the bad case"; exit 1; fi; \
+	grep -q "^FAIL macro orientation: .*sym_bank2.u_macro R90" $(FLOW_BUILD)/logs/check_floorplan_bad.log && \
+	grep -q "^FAIL pin sides: .*gap_ack on south" $(FLOW_BUILD)/logs/check_floorplan_bad.log && \
+	echo "check_floorplan rejected the bad case for both planted faults"

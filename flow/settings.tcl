@@ -1,0 +1,40 @@
+# Flow settings by stage. The floorplan values are also read by scripts/check_floorplan.py.
+
+# Floorplan
+set utilization 0.45
+set notch_width_fraction 0.40
+set notch_height_fraction 0.35
+set core_margin 20.0
+set macro_channel 25.0
+set data_channel 60.0
+set edge_data_channel 80.0
+set macro_halo 5.0
+set macro_orientations {R0 MX}
+set clock_reach 3300.0
+set pin_layers {met2 met3 met4}
+set pin_sides {
+    dfe_sync   notch_west
+    dfe_*      notch_south
+    gap_*      north
+    res_*      south
+    clk_root   south
+    rst_n      south
+    scan_*     south
+    test_mode  south
+    p*         west
+}
+
+# Placement
+set place_density 0.50
+set utilization_limit 0.60
+set dont_use_cells {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+                    sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__sedf*}
+
+# Routing
+set min_routing_layer met1
+set max_routing_layer met4
+set max_supply_layer met5
+
+# Scan
+set scan_chains 8
+set scan_stitched 0
