@@ -31,7 +31,7 @@ export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 12207
 
 # Hierarchical synthesis keeps each module's name on its cells and registers. The netlist is
-# flattened afterwards (flow/flatten.tcl); the clock gates, clock muxes and SRAMs are kit cells
+# flattened afterwards (flow/flatten.tcl). The clock gates, clock muxes and SRAMs are kit cells
 # instantiated in the RTL and survive both steps.
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_REPEATABLE_BUILD = 1

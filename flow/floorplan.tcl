@@ -90,8 +90,8 @@ utl::report [format "Cells %.0f um2, macros %.0f um2, L core %.0f um2, utilizati
 
 # Scan flops
 # Every flop becomes its scan twin with the same reset style. Scan enable goes to the
-# scan_en port now, so placement buffers its tree; scan inputs stay open until the chains
-# are stitched.
+# scan_en port now, so that placement buffers its tree. Scan inputs stay open until the
+# chains are stitched.
 scan_replace
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]

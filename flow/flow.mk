@@ -1,4 +1,4 @@
-# Physical flow: ORFS synthesis, then the project's own OpenROAD stages.
+# Physical flow, ORFS synthesis and then the project's own OpenROAD stages.
 # Every stage keeps a hash of its inputs' contents in build/flow/NAME.hash and reruns only when that hash changes.
 
 FLOW_BUILD := build/flow
@@ -36,7 +36,7 @@ endef
 .PHONY: views synth netlist floorplan pdn global_place place place_report flow images sdc_check early check_floorplan check_floorplan_bad
 
 # SRAM views for the flow
-# Liberty without the 0.04 ns input slew limit, which no sky130hd driver meets; the SDC's limit applies instead
+# Liberty without the 0.04 ns input slew limit, which no sky130hd driver meets. The SDC's limit applies instead.
 $(FLOW_BUILD)/views/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(dir $@)
 	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
@@ -56,7 +56,7 @@ synth: views
 	    do-yosys-canonicalize do-yosys)
 
 netlist: synth
-	$(call stage,netlist,flow/flatten.tcl flow/synth_report.tcl $(ORFS_RESULTS)/1_2_yosys.v,\
+	$(call stage,netlist,$(SETUP) flow/flatten.tcl flow/synth_report.tcl $(ORFS_RESULTS)/1_2_yosys.v,\
 	  mkdir -p $(RESULTS) $(FLOW_BUILD)/reports && \
 	  ORFS_NETLIST=$(ORFS_RESULTS)/1_2_yosys.v FLAT_NETLIST=$(NETLIST) \
 	    LIBERTY_FILES="$(SC_TT_LIB) $(filter %.lib,$(VIEWS))" yosys -q -c flow/flatten.tcl && \
@@ -100,8 +100,8 @@ sdc_check: place
 	done
 
 # Constraints and taps against the sign-off limits, on the placed database
-early: place
-	signoff run signoff/updraft_bgs.toml --early $(RESULTS)/3_place.odb --out $(FLOW_BUILD)/early
+early: global_place
+	signoff run signoff/updraft_bgs.toml --early $(RESULTS)/3_1_global_place.odb --out $(FLOW_BUILD)/early
 
 # Floorplan check on the placed design, and on a bad case that it must reject
 CHECK_FLOORPLAN := openroad -python -exit scripts/check_floorplan.py
@@ -111,7 +111,7 @@ BAD_CASE := tests/cases/floorplan_bad
 check_floorplan: place
 	$(CHECK_FLOORPLAN) $(RESULTS)/3_place.odb flow/settings.tcl
 
-# The bad case has sym_bank2 turned R90 and gap_ack on the south edge: both must be caught
+# The bad case has sym_bank2 turned R90 and gap_ack on the south edge, and both must be caught
 check_floorplan_bad: views
 	@mkdir -p $(FLOW_BUILD)/logs
 	@LEFS="$(KIT_LEFS) $(filter %.lef,$(VIEWS))" $(CHECK_FLOORPLAN) $(BAD_CASE)/floorplan.def flow/settings.tcl \

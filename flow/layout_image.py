@@ -84,10 +84,11 @@ for (column, row), area in register_area.items():
 
 for bterm in block.getBTerms():
     for bpin in bterm.getBPins():
-        box = bpin.getBBox()
         if bterm.getSigType() in ("POWER", "GROUND"):
-            shapes.append(rect(box, "#8000ff", opacity=0.4))
+            for box in bpin.getBoxes():
+                shapes.append(rect(box, "#8000ff", opacity=0.6))
         else:
+            box = bpin.getBBox()
             shapes.append(f'<circle cx="{x(box.xCenter()):.1f}" cy="{y(box.yCenter()):.1f}" r="1.5" fill="#0060ff"/>')
 
 size = f'width="{width_um * scale:.0f}" height="{height_um * scale:.0f}"'

@@ -56,7 +56,7 @@ foreach obstruction $margin_obstructions {
 }
 
 # Ring
-# Six bands per net follow the L: horizontal ones on met5, vertical ones on met4.
+# Six bands per net follow the L, the horizontal ones on met5 and the vertical ones on met4.
 proc ring_bands {net} {
     global core_x0 core_y0 core_x1 core_y1 notch_x notch_y ring_width met4 met5
     set offset [dict get $::band_offset $net]
@@ -152,7 +152,7 @@ define_pdn_grid -name ring -existing
 add_pdn_connect -grid ring -layers {met4 met5}
 pdngen
 
-# Supply pins: the ring's met5 bands, where the block is fed
+# Supply pins on the ring's met5 bands, where the block is fed
 foreach net_name {VPWR VGND} {
     set net [$block findNet $net_name]
     set bterm [odb::dbBTerm_create $net $net_name]

@@ -27,7 +27,7 @@ proc um {value} {
     ord::microns_to_dbu $value
 }
 
-# Supplies: VPWR and VGND for cells and taps, the SRAMs' vccd1 and vssd1 on the same nets
+# VPWR and VGND for cells and taps, with the SRAMs' vccd1 and vssd1 on the same nets
 proc connect_supplies {} {
     add_global_connection -net VPWR -pin_pattern {^VPWR$} -power
     add_global_connection -net VPWR -pin_pattern {^VPB$}
@@ -38,7 +38,7 @@ proc connect_supplies {} {
     global_connect
 }
 
-# The L core as the floorplan recorded it, in DBU: x0 y0 x1 y1 of the bounding box, then the notch corner
+# The L core as the floorplan recorded it, in DBU (bounding box x0 y0 x1 y1, then the notch corner)
 proc core_outline {} {
     set block [ord::get_db_block]
     set outline {}

@@ -71,7 +71,7 @@ for name in ("core_x0", "core_y0", "core_x1", "core_y1", "core_notch_x", "core_n
     properties[name] = found.getValue() if found else None
 margin = float(settings["core_margin"])
 if None in properties.values():
-    # A DEF carries no properties: take the die outline inset by core_margin
+    # A DEF carries no properties, so the die outline inset by core_margin stands in
     inset = int(margin * dbu)
     properties = {"core_x0": inset, "core_y0": inset, "core_x1": die_x1 - inset, "core_y1": die_y1 - inset,
                   "core_notch_x": die_notch_x - inset, "core_notch_y": die_notch_y - inset}
