@@ -19,3 +19,8 @@ Run                             Cells        Stage reached     WNS ns    TNS ns 
 
 Cells are those of the synthesized netlist. The die area is the L: the square less
 the notch. Run 003 placed 108,117 cells (taps aside) on 46.0% of the L core.
+
+Two more records cover work outside the flow's stages. ``synth_sizing.rst``
+gives the cell counts at each ``ACS_UNITS`` setting and the choice of 32, and
+``mutants.rst`` gives the two rounds of mutants on the bench and the
+survivors that no port test sees.
