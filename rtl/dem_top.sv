@@ -93,6 +93,7 @@ module dem_top
 );
 
   // Controller to datapath
+  logic        fic_symbol, soft_seen;
   logic        prev_grant, multiplier_diff;
   logic        cordic_start, cordic_busy;
   logic [15:0] angle;
@@ -277,8 +278,6 @@ module dem_top
   );
 
   // Starvation counts only once the symbol's first soft bits have left the pipeline
-  logic fic_symbol, soft_seen;
-
   always_ff @(posedge clk_root_g or negedge rst_root_n)
     if (!rst_root_n)
       soft_seen <= 1'b0;
