@@ -20,8 +20,8 @@ The RTL is complete at full size and passes its bench. The design is
 synthesized and placed on the L floorplan with all ten SRAMs, and placed timing
 at the slow corner is met on every clock. Scan stitching, the clock tree,
 routing, GDS and the whole sign-off have not been run yet, so **the design is
-not signed off**. Figures below come from commit 62723e6 unless a row says
-otherwise, with ideal clocks and estimated wires where the stage is placement.
+not signed off**. Figures below come from the RTL and flow of commit 62723e6 (run 003 in
+`runs/`) unless a row says otherwise, with ideal clocks and estimated wires where the stage is placement.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -36,6 +36,7 @@ otherwise, with ideal clocks and estimated wires where the stage is placement.
 | Utilization of the L core | 45% at the start | 44.3% at floorplan, 46.0% placed | `make floorplan`, `make place_report` |
 | Cell count | about 38,000 (estimate) | 96,860 logic cells after synthesis, 108,117 placed | `runs/synth_sizing.rst` |
 | Outline | L, notch 40% x 35% | 2,890 x 2,890 um, notch 1,156 x 1,012 um | `make floorplan` |
+| Clock reach from the clk_root pin | 3.3 mm planned | 3,278 um to the farthest clocked instance, test mux and gate row 33 um inside the pin | placed database, run 003 |
 
 Closed:
 - The bench passes all seven runs on the RTL (`signoff run --only lock,design,bench`).
