@@ -224,7 +224,8 @@ Word   Name          Fields
 1      ``RESULT``    [31:16] ensemble ID, [12] interrupted, [11:8] FIBs with good CRC in the
                      last visit, [2:0] status
 2      ``QUALITY``   [31:16] measured carrier offset, signed, in 1/256 carrier (3.906 Hz),
-                     [15:0] link quality (mean squared phase error, see the plan)
+                     [15:0] link quality (phase error measure, see the plan), 0 when the
+                     visit decoded no FIC (NO_SIGNAL, NO_DAB)
 3      ``VISITS``    [15:0] visits ended with a result, wrapping
 =====  ============  ==========================================================================
 

@@ -26,8 +26,9 @@ The fourteen survivors left, and why no port test sees them:
 Mutant  Change                                       Why it survives
 ======  ===========================================  ==========================================================
 0       CORDIC step not reset                        later acquisitions gain two rotations of 1/65,536 turn
-2       link-quality preset bit 9                    changes QUALITY only for visits that decoded nothing, whose
-                                                     value the interface leaves undefined
+2       link-quality preset bit 9                    changes QUALITY only for visits that decoded nothing; the
+                                                     interface now defines it as 0 there and the noise run checks
+                                                     it, so the next round should catch this mutant
 4       ``hold_count`` not reset                     moves the first divided edges after reset, which the
                                                      interface allows
 6       guard-correlation row bit                    swaps 5 of 499 guard rows, offset moves by 0.5 unit

@@ -912,6 +912,9 @@ module updraft_bgs_tb;
     fibs = expected_fibs(index);
     check_header(record, words, entry, expected_status(index), fibs, expected_eid(index), case_code(index), label);
     if (words >= 3 && expected_status(index) == STATUS_OK) check_quality(record_store[record][2], index, label);
+    if (words >= 3 && expected_status(index) != STATUS_OK)
+      check(record_store[record][2][15:0] == 16'h0,
+            $sformatf("%s: link quality %h is 0 without a decoded FIC", label, record_store[record][2][15:0]));
     if (int'(record_store[record][0][11:8]) != fibs) return;
     bad_fib = -1;
     bad_word = -1;
