@@ -121,7 +121,8 @@ integer search              differential products decided to the nearest quarter
                             for shifts -4 to +4, largest magnitude wins
 product and IFFT            Y[k] conj(PRS[k - s]) written at natural index k, so the IFFT sees natural
                             order; the impulse-response peak index, wrapped to -1,024 to 1,023, is the
-                            timing offset
+                            timing offset, and later windows start 16 samples earlier than it says, so a
+                            null dated a few samples late keeps the FFT clear of the next symbol
 "no DAB"                    the PRS is found when 8,192 x peak >= ``PEAK_RATIO`` x sum of |h| over the
                             2,048 IFFT samples, that is a peak of at least ``PEAK_RATIO`` / 4 times the
                             mean; noise alone gives 3 to 4, and the reset value 32 asks for 8

@@ -84,6 +84,11 @@ module dem_ctrl
   localparam logic [1:0] MODE_ACQUIRE = 2'd1;
   localparam logic [1:0] MODE_DECODE  = 2'd2;
 
+  // Later windows start this many samples into the guard. A null dated a few
+  // samples late then still keeps the FFT clear of the next symbol, and the
+  // cyclic shift it causes is the same in every symbol, so DQPSK ignores it.
+  localparam int WINDOW_LEAD = 16;
+
   typedef enum logic [3:0] {
     IDLE,
     ACQ_CAPTURE,
@@ -302,7 +307,7 @@ module dem_ctrl
               if (prs_found) begin
                 nco_freq      <= nco_word;
                 nco_load      <= 1'b1;
-                timing_adjust <= 12'($signed(peak_index));
+                timing_adjust <= 12'($signed(peak_index)) - 12'(WINDOW_LEAD);
                 timing_load   <= 1'b1;
               end
             end

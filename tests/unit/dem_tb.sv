@@ -645,8 +645,8 @@ module dem_tb;
         int expect_offset = shift * 256 + int'($floor(epsilon * 256.0 + 0.5));
         int expect_timing = peak_time >= 1024 ? peak_time - 2048 : peak_time;
         int expect_nco = int'((shift + epsilon) * 8192.0);
-        check(int'($signed(chain_timing)) == expect_timing && int'($signed(timing_adjust)) == expect_timing && timing_seen,
-              {tag, $sformatf("timing %0d loaded", int'($signed(chain_timing)))});
+        check(int'($signed(chain_timing)) == expect_timing && int'($signed(timing_adjust)) == expect_timing - 16 && timing_seen,
+              {tag, $sformatf("timing %0d measured, %0d loaded, 16 samples into the guard", int'($signed(chain_timing)), int'($signed(timing_adjust)))});
         check(int'($signed(chain_offset)) - expect_offset >= -1 && int'($signed(chain_offset)) - expect_offset <= 1,
               {tag, $sformatf("offset %0d/256 carrier", int'($signed(chain_offset)))});
         check(int'($signed(nco_freq)) - expect_nco >= -8 && int'($signed(nco_freq)) - expect_nco <= 8 && nco_seen,

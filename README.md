@@ -52,9 +52,8 @@ Open, each in `signoff/pending` or below:
   (`runs/synth_sizing.rst`).
 - Scan chains are not stitched, and no clock tree, routing, GDS, parasitic
   timing, power or IR figure exists yet.
-- Known weaknesses of the design: the null detector loses nulls below about
-  12 dB SNR while the decoder works from about 6 dB; the decode window starts at
-  the measured timing with no margin into the guard.
+- Known weakness of the design: the null detector loses nulls below about
+  12 dB SNR while the decoder works from about 6 dB.
 - The bench takes about 56 s for its seven runs, over the 40 s aim, because a
   full visit takes 1.4 million clk_root cycles and Verilator runs the design at
   about 100,000 cycles a second.
