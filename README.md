@@ -20,8 +20,10 @@ The RTL is complete at full size and passes its bench. The design is
 synthesized and placed on the L floorplan with all ten SRAMs, and placed timing
 at the slow corner is met on every clock. Scan stitching, the clock tree,
 routing, GDS and the whole sign-off have not been run yet, so **the design is
-not signed off**. Figures below come from the RTL and flow of commit 62723e6 (run 003 in
-`runs/`) unless a row says otherwise, with ideal clocks and estimated wires where the stage is placement.
+not signed off**. Layout figures come from the RTL and flow of commit 62723e6
+(run 003 in `runs/`), with ideal clocks and estimated wires. Bench figures come
+from commit ed88cd3, whose RTL differs from 62723e6 only in the FFT window lead
+of 16 samples and a declaration order, which were not placed again.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
