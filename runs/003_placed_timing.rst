@@ -45,9 +45,14 @@ passed lock, constrained, exceptions, sdc and placement (taps), which is
 without a driver and that ``rst_n`` and ``presetn`` are timed by their
 ``set_max_delay`` alone. ``make check_floorplan`` passed on the placed database.
 
+A rerun on the RTL of commit ed88cd3 (100,610 cells) gave ``clk_root`` +0.448 ns,
+``clk_half`` +4.529 ns, ``clk_qtr`` +8.899 ns, ``pclk`` +7.688 ns, hold +0.194 and
++0.063 ns, and 46.1% of the L core. Its worst paths are the same arbiter-to-sweep
+cones, 33 to 39 cells deep. The picture is from this rerun.
+
 Not met or not checked:
 
-* 269 pins are over the 0.75 ns slew limit after ``repair_design``, up to 5.71 ns.
+* 269 pins (335 in the rerun) are over the 0.75 ns slew limit after ``repair_design``, up to 5.71 ns.
   They all lie on nets whose value is constant, such as ``u_arb._0896_`` (a nand4_1
   with 43 loads), which the repair skips. Run 004 has the cause.
 * Hold was read with ideal clocks. It only becomes meaningful after the tree.

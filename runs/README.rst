@@ -13,12 +13,14 @@ Run                             Cells        Stage reached     WNS ns    TNS ns 
 001_l_outline                   94,569       power grid        not run   not run   not run   not run   not run  7.133
 002_data_edge_channels          100,111      legalization      not run   not run   not run   not run   not run  7.182
 003_placed_timing               100,471      placement         +0.526    0.000     +0.074    not run   not run  7.182
+003, rerun at ed88cd3           100,610      placement         +0.448    0.000     +0.063    not run   not run  7.182
 004_synthesis_constants         51,737 to    synthesis         not run   not run   not run   not run   not run  none
                                 100,471
 ==============================  ===========  ================  ========  ========  ========  ========  =======  ==========
 
 Cells are those of the synthesized netlist. The die area is the L: the square less
-the notch. Run 003 placed 108,117 cells (taps aside) on 46.0% of the L core.
+the notch. Run 003 placed 108,117 cells (taps aside) on 46.0% of the L core, and
+its rerun 108,205 cells on 46.1%.
 
 Two more records cover work outside the flow's stages. ``synth_sizing.rst``
 gives the cell counts at each ``ACS_UNITS`` setting and the choice of 32, and

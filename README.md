@@ -20,23 +20,22 @@ The RTL is complete at full size and passes its bench. The design is
 synthesized and placed on the L floorplan with all ten SRAMs, and placed timing
 at the slow corner is met on every clock. Scan stitching, the clock tree,
 routing, GDS and the whole sign-off have not been run yet, so **the design is
-not signed off**. Layout figures come from the RTL and flow of commit 62723e6
-(run 003 in `runs/`), with ideal clocks and estimated wires. Bench figures come
-from commit ed88cd3, whose RTL differs from 62723e6 only in the FFT window lead
-of 16 samples and a declaration order, which were not placed again.
+not signed off**. Every figure comes from the RTL and flow of commit ed88cd3
+(the rerun of run 003 in `runs/`), with ideal clocks and estimated wires where
+the stage is placement.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Transform and demodulation per symbol | 20,160 clk_root cycles | 15,395 (acquisition PRS, largest) | bench `workload` |
 | Viterbi rate | 4.0 clk_half cycles a bit | 2.016 at `ACS_UNITS` = 32 | bench `workload` |
-| Setup at ss_100C_1v60, placed | 0 ns | clk_root +0.526, clk_half +5.048, clk_qtr +9.225, pclk +7.604, scan_clk +18.114 | `make place_report` |
-| Hold at ss and ff, placed | 0 ns | +0.224 (ss), +0.074 (ff) | `make place_report` |
+| Setup at ss_100C_1v60, placed | 0 ns | clk_root +0.448, clk_half +4.529, clk_qtr +8.899, pclk +7.688, scan_clk +18.47 | `make place_report` |
+| Hold at ss and ff, placed | 0 ns | +0.194 (ss), +0.063 (ff) | `make place_report` |
 | Insertion delay from clk_root | 3.5 ns | not measured (no clock tree yet) | |
 | Skew within a domain | 0.6 ns | not measured | |
 | Root-half and root-quarter arrival difference | 0.5 ns | not measured | |
 | Static IR drop per rail | 3% | not measured | |
-| Utilization of the L core | 45% at the start | 44.3% at floorplan, 46.0% placed | `make floorplan`, `make place_report` |
-| Cell count | about 38,000 (estimate) | 96,860 logic cells after synthesis, 108,117 placed | `runs/synth_sizing.rst` |
+| Utilization of the L core | 45% at the start | 44.3% at floorplan, 46.1% placed | `make floorplan`, `make place_report` |
+| Cell count | about 38,000 (estimate) | 96,999 logic cells after synthesis, 108,205 placed | `runs/synth_sizing.rst` |
 | Outline | L, notch 40% x 35% | 2,890 x 2,890 um, notch 1,156 x 1,012 um | `make floorplan` |
 | Clock reach from the clk_root pin | 3.3 mm planned | 3,278 um to the farthest clocked instance, test mux and gate row 33 um inside the pin | placed database, run 003 |
 
