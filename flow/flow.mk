@@ -33,7 +33,7 @@ define stage
 	fi
 endef
 
-.PHONY: views synth netlist floorplan pdn global_place place place_report flow images sdc_check early check_floorplan check_floorplan_bad
+.PHONY: views synth netlist floorplan pdn global_place place place_report flow images scan cts grt route finish gds layout sdc_check early check_floorplan check_floorplan_bad
 
 # SRAM views for the flow
 # Liberty without the 0.04 ns input slew limit, which no sky130hd driver meets. The SDC's limit applies instead.
@@ -76,6 +76,39 @@ global_place: pdn
 place: global_place
 	$(call stage,place,$(SETUP) flow/place.tcl $(SDC) $(RESULTS)/3_1_global_place.odb,$(OPENROAD) flow/place.tcl)
 
+# Scan chains, clock trees, routing, fill and GDS
+scan: place
+	$(call stage,scan,$(SETUP) flow/scan.tcl $(SDC) $(RESULTS)/3_place.odb,$(OPENROAD) flow/scan.tcl)
+
+cts: scan
+	$(call stage,cts,$(SETUP) flow/cts.tcl flow/clock_util.tcl $(SDC) $(RESULTS)/3_scan.odb,$(OPENROAD) flow/cts.tcl)
+
+grt: cts
+	$(call stage,grt,$(SETUP) flow/global_route.tcl $(SDC) $(RESULTS)/4_cts.odb,$(OPENROAD) flow/global_route.tcl)
+
+route: grt
+	$(call stage,route,$(SETUP) flow/detail_route.tcl $(RESULTS)/5_1_grt.odb,$(OPENROAD) flow/detail_route.tcl)
+
+finish: route
+	$(call stage,finish,$(SETUP) flow/finish.tcl $(RESULTS)/5_2_route.odb,$(OPENROAD) flow/finish.tcl)
+
+# GDS by KLayout from the final DEF, with the kit's cell and SRAM layouts. The technology file
+# finds its LEFs relative to the DEF's folder, so it is generated for the results folder.
+KLAYOUT_LYT := $(FLOW_BUILD)/klayout/updraft_bgs.lyt
+GDS_IN := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+          $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+
+gds: finish
+	$(call stage,gds,$(RESULTS)/final.def $(VIEWS),\
+	  mkdir -p $(dir $(KLAYOUT_LYT)) && \
+	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+	    --output $(KLAYOUT_LYT) --lef-files $(KIT_LEFS) $(filter %.lef,$(VIEWS)) --reference-dir $(abspath $(RESULTS)) && \
+	  klayout -zz -rd design_name=updraft_bgs -rd in_def=$(RESULTS)/final.def -rd in_files="$(GDS_IN)" \
+	    -rd seal_file="" -rd out_file=$(RESULTS)/final.gds -rd tech_file=$(KLAYOUT_LYT) -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py)
+
+layout: gds
+
 place_report: place
 	$(call stage,place_report,$(SETUP) flow/report.tcl $(SDC) $(RESULTS)/3_place.odb,STAGE=3_place $(OPENROAD) flow/report.tcl)
 	@cat $(FLOW_BUILD)/reports/3_place_summary.txt
@@ -111,7 +144,8 @@ BAD_CASE := tests/cases/floorplan_bad
 check_floorplan: place
 	$(CHECK_FLOORPLAN) $(RESULTS)/3_place.odb flow/settings.tcl
 
-# The bad case has sym_bank2 turned R90 and gap_ack on the south edge, and both must be caught
+# The bad case has sym_bank2 turned R90, gap_ack on the south edge and its ten macros alone in the
+# L core (35.7%), and all three must be caught
 check_floorplan_bad: views
 	@mkdir -p $(FLOW_BUILD)/logs
 	@LEFS="$(KIT_LEFS) $(filter %.lef,$(VIEWS))" $(CHECK_FLOORPLAN) $(BAD_CASE)/floorplan.def flow/settings.tcl \
@@ -120,4 +154,5 @@ check_floorplan_bad: views
 	if [ $$status -eq 0 ]; then echo "check_floorplan accepted the bad case"; exit 1; fi; \
 	grep -q "^FAIL macro orientation: .*sym_bank2.u_macro R90" $(FLOW_BUILD)/logs/check_floorplan_bad.log && \
 	grep -q "^FAIL pin sides: .*gap_ack on south" $(FLOW_BUILD)/logs/check_floorplan_bad.log && \
-	echo "check_floorplan rejected the bad case for both planted faults"
+	grep -q "^FAIL utilization: 35.7% of the L core" $(FLOW_BUILD)/logs/check_floorplan_bad.log && \
+	echo "check_floorplan rejected the bad case for its planted faults and its low L-core utilization"

@@ -30,10 +30,19 @@ set utilization_limit 0.60
 set dont_use_cells {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
                     sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__sedf*}
 
+# Clock trees: fishbone or builder below a feed; rib spacing, and the registers and span of one leaf buffer
+set clock_tree_style [expr {[info exists ::env(CLOCK_TREE_STYLE)] ? $::env(CLOCK_TREE_STYLE) : "fishbone"}]
+set strip_width 1000.0
+set rib_pitch 100.0
+set leaf_size 20
+set leaf_span 100.0
+
 # Routing
 set min_routing_layer met1
 set max_routing_layer met4
 set max_supply_layer met5
+# Global-route capacity held back per layer, most where pin access and the rails crowd
+set routing_adjustments {met1 0.5 met2 0.4 met3 0.15 met4 0.15}
 
 # Scan
 set scan_chains 8

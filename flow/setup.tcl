@@ -97,8 +97,10 @@ proc report_timing_summary {file} {
     puts [exec cat $file]
 }
 
+# Clock wires are estimated on met3 across and met4 up and down, as they are routed
 proc load_parasitics {} {
     source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+    set_wire_rc -clock -layers {met3 met4}
 }
 
 proc write_stage {name} {

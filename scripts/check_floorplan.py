@@ -94,7 +94,10 @@ def in_core(box):
 # Utilization
 insts = list(block.getInsts())
 macros = [inst for inst in insts if inst.getMaster().isBlock()]
-cells = [inst for inst in insts if not inst.getMaster().isBlock() and inst.getMaster().getType() != "CORE_WELLTAP"]
+# Filler and decap cells are left out, taps too
+cells = [inst for inst in insts if not inst.getMaster().isBlock()
+         and inst.getMaster().getType() not in ("CORE_WELLTAP", "CORE_SPACER")
+         and "__decap_" not in inst.getMaster().getName() and "__fill_" not in inst.getMaster().getName()]
 area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in macros + cells)
 utilization = area / l_area
 target = float(settings["utilization"])
@@ -288,35 +291,65 @@ report("routing layers", not high_signal and not high_special,
        f"signal nets above {top_signal}: {sorted(high_signal)[:5]}, special wires off their layers: {sorted(high_special)[:5]}")
 
 # Scan chains
-stitched = settings["scan_stitched"] == "1"
+# SCAN_STITCHED=1 asks for complete chains, as after the flow's scan stage
+stitched = settings["scan_stitched"] == "1" or os.environ.get("SCAN_STITCHED") == "1"
 scan_flops = [inst for inst in cells if inst.getMaster().getName().startswith("sky130_fd_sc_hd__sdf")]
 fed = [inst for inst in scan_flops if inst.findITerm("SCD").getNet() is not None]
 if not stitched:
     report("scan chains", not fed,
            f"not stitched at this stage (scan_stitched 0): {len(scan_flops)} scan flops, {len(fed)} with a scan input")
 else:
+    # Each chain is followed from scan_in to the next scan input, lockup latch or scan_out,
+    # searching through buffer trees, since a flop's output also feeds functional logic.
+    def next_hop(net, index):
+        frontier = [net]
+        visited = set()
+        for _ in range(8):
+            following = []
+            for current in frontier:
+                if current.getName() in visited:
+                    continue
+                visited.add(current.getName())
+                if any(bterm.getName() == f"scan_out[{index}]" for bterm in current.getBTerms()):
+                    return "end", None
+                for iterm in current.getITerms():
+                    inst = iterm.getInst()
+                    name = iterm.getMTerm().getName()
+                    master = inst.getMaster().getName()
+                    if name == "SCD":
+                        return "flop", inst.findITerm("Q").getNet()
+                    if name == "D" and "__dlxtn_" in master:
+                        return "latch", inst.findITerm("Q").getNet()
+                    if name == "A" and re.search(r"__(buf|clkbuf)_", master):
+                        out = inst.findITerm("X").getNet()
+                        if out is not None:
+                            following.append(out)
+            frontier = following
+        return None, None
+
     lengths = []
+    ends = []
     for index in range(int(settings["scan_chains"])):
         net = block.findBTerm(f"scan_in[{index}]").getNet()
         length = 0
-        seen = set()
-        while net is not None and net.getName() not in seen:
-            seen.add(net.getName())
-            step = None
-            for iterm in net.getITerms():
-                inst = iterm.getInst()
-                name = iterm.getMTerm().getName()
-                if name == "SCD":
-                    length += 1
-                    step = inst.findITerm("Q").getNet()
-                elif name == "A" and re.search(r"__(buf|clkbuf)_", inst.getMaster().getName()):
-                    step = inst.findITerm("X").getNet()
-            if any(bterm.getName() == f"scan_out[{index}]" for bterm in net.getBTerms()):
+        end = None
+        for _ in range(len(scan_flops) + 100):
+            if net is None:
                 break
-            net = step
+            kind, net = next_hop(net, index)
+            if kind == "flop":
+                length += 1
+            elif kind == "end":
+                end = "scan_out"
+                break
+            elif kind is None:
+                break
         lengths.append(length)
-    report("scan chains", all(lengths) and sum(lengths) == len(scan_flops),
-           f"{len(lengths)} chains of {lengths}, {len(scan_flops)} scan flops")
+        ends.append(end)
+    balanced = max(lengths) - min(lengths) <= max(1, max(lengths) // 50)
+    report("scan chains", all(lengths) and sum(lengths) == len(scan_flops) and all(ends) and balanced,
+           f"{len(lengths)} chains of {lengths}, {len(scan_flops)} scan flops, "
+           f"{sum(1 for end in ends if end)} reach their scan_out")
 
 print(f"check_floorplan: {'FAIL' if failures else 'PASS'} ({len(failures)} failed)")
 sys.exit(1 if failures else 0)

@@ -7,6 +7,74 @@ synth = "build/flow/results/1_synth.v"
 odb = "build/flow/results/final.odb"
 gds = "build/flow/results/final.gds"
 
+# Supply feed where the SoC connects: points about 250 um apart along the ring's three met5
+# bands of each net (south edge, notch and north edge), at the bands' centre lines
+[power]
+sources.VPWR = [
+    ["met5", 26.2, 2878.38],
+    ["met5", 306.4, 2878.38],
+    ["met5", 586.7, 2878.38],
+    ["met5", 866.9, 2878.38],
+    ["met5", 1147.1, 2878.38],
+    ["met5", 1427.3, 2878.38],
+    ["met5", 1707.5, 2878.38],
+    ["met5", 1742.5, 1866.54],
+    ["met5", 2022.7, 1866.54],
+    ["met5", 2303.0, 1866.54],
+    ["met5", 2583.2, 1866.54],
+    ["met5", 2863.5, 1866.54],
+    ["met5", 26.2, 10.26],
+    ["met5", 284.2, 10.26],
+    ["met5", 542.1, 10.26],
+    ["met5", 800.0, 10.26],
+    ["met5", 1058.0, 10.26],
+    ["met5", 1315.9, 10.26],
+    ["met5", 1573.8, 10.26],
+    ["met5", 1831.8, 10.26],
+    ["met5", 2089.7, 10.26],
+    ["met5", 2347.6, 10.26],
+    ["met5", 2605.5, 10.26],
+    ["met5", 2863.5, 10.26],
+]
+sources.VGND = [
+    ["met5", 33.2, 2871.38],
+    ["met5", 311.1, 2871.38],
+    ["met5", 589.0, 2871.38],
+    ["met5", 866.9, 2871.38],
+    ["met5", 1144.7, 2871.38],
+    ["met5", 1422.6, 2871.38],
+    ["met5", 1700.5, 2871.38],
+    ["met5", 1735.5, 1859.54],
+    ["met5", 2015.7, 1859.54],
+    ["met5", 2296.0, 1859.54],
+    ["met5", 2576.2, 1859.54],
+    ["met5", 2856.5, 1859.54],
+    ["met5", 33.2, 17.26],
+    ["met5", 289.9, 17.26],
+    ["met5", 546.6, 17.26],
+    ["met5", 803.2, 17.26],
+    ["met5", 1059.9, 17.26],
+    ["met5", 1316.5, 17.26],
+    ["met5", 1573.2, 17.26],
+    ["met5", 1829.8, 17.26],
+    ["met5", 2086.5, 17.26],
+    ["met5", 2343.2, 17.26],
+    ["met5", 2599.8, 17.26],
+    ["met5", 2856.5, 17.26],
+]
+
+# SRAM address and mask pins: the kit's 0.04 ns transition limit is met by no sky130hd driver,
+# so they are held to the SDC's 0.75 ns design limit
+[[timing.macro_pin]]
+name = [
+    "sym_bank*.u_macro/addr0[*]", "sym_bank*.u_macro/addr1[*]", "sym_bank*.u_macro/wmask0[*]",
+    "prev_bank*.u_macro/addr0[*]", "prev_bank*.u_macro/addr1[*]", "prev_bank*.u_macro/wmask0[*]",
+    "surv_bank*.u_macro/addr0[*]", "surv_bank*.u_macro/addr1[*]", "surv_bank*.u_macro/wmask0[*]",
+    "ens_table.u_macro/addr0[*]", "ens_table.u_macro/addr1[*]", "ens_table.u_macro/wmask0[*]",
+    "fib_ring.u_macro/addr0[*]", "fib_ring.u_macro/addr1[*]", "fib_ring.u_macro/wmask0[*]",
+]
+reason = "the SRAM Liberty's 0.04 ns input transition limit on addr0, addr1 and wmask0 is below what any sky130hd cell drives; the SDC's 0.75 ns applies"
+
 # functional mode: test_mode and scan_en held at 0
 [[mode]]
 name = "func"
