@@ -103,7 +103,8 @@
       "+test=apb_reset",
       "+test=gap_abort",
       "+test=noise",
-      "+test=apb"
+      "+test=apb",
+      "+test=timeout"
     ]
   },
   "spec": "doc/plan.rst",

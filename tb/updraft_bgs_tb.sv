@@ -1587,6 +1587,115 @@ module updraft_bgs_tb;
     check_events(2, 0, "noise");
   endtask
 
+  // The interface document gives TIMEOUT as the wait for a null (APB registers,
+  // A visit) and has no rule for a time-out that runs out after the decode
+  // frame's null was found. We read it as a host would. Every step of a visit
+  // has the whole time-out, counted from the start of the step, so a decode step
+  // still running at its end ends the visit with a result and a record. The
+  // status rules then apply as written. The FIBs that passed their CRC by then
+  // are streamed in order and counted in RESULT, and the first of them carries
+  // FIG 0/0, so the visit is OK with the ensemble's EId.
+  task automatic run_timeout();
+    // The decode step starts about 265,000 cycles after gap_ack, and the middle
+    // FIC symbol of the decode frame is decoded from about 1,014,800 to
+    // 1,018,900 cycles into it. 993 units (1,016,832 cycles) end the step there.
+    localparam int CUT_UNITS = 993;
+    localparam int NULL_SAMPLES = 2 * 2656;
+    localparam int SYMBOL_SAMPLES = 2 * 2552;
+    logic [31:0] result, quality, count, status, ring;
+    logic [31:0] busy, bits, starve, later_busy, later_bits;
+    longint ack_cycle, symbol_end, cut;
+    int fibs, bad;
+    real offset, target;
+    require_case(WORKLOAD);
+    require_case(OFFSET_NEG455);
+    if (!case_loaded[WORKLOAD] || !case_loaded[OFFSET_NEG455]) return;
+    start_up(1);
+    write_register(ADDR_TIMEOUT, 32'(CUT_UNITS));
+    program_entry(20, WORKLOAD);
+    program_entry(21, OFFSET_NEG455);
+    start_scanning();
+
+    // Visit cut by the time-out
+    arm(2000, "the first gap_ack");
+    while (tuner_acks < 1) @(change);
+    disarm();
+    ack_cycle = cycle;
+
+    // The next request waits 1,000 cycles for gap_ack, which leaves time to
+    // restore TIMEOUT before the next visit starts listening
+    tune_delay = 1000;
+    arm(1_400_000, "the time-out in the decode frame");
+    while (retune_falls < 1) @(change);
+    disarm();
+    read_register(ADDR_PERF_BUSY, busy);
+    read_register(ADDR_PERF_BITS, bits);
+    write_register(ADDR_TIMEOUT, 32'(TIMEOUT_RESET));
+    check(tuner_acks == 1, "TIMEOUT restored before the next gap_ack");
+    cut = retune_fall_cycle;
+    symbol_end = ack_cycle + 20 * (LEAD_IN + sample_length[WORKLOAD] + NULL_SAMPLES + 3 * SYMBOL_SAMPLES);
+    check(cut > symbol_end && cut - symbol_end <= GUARD_CYCLES,
+          $sformatf("time-out ends the visit %0d cycles after the last useful sample of the middle FIC symbol",
+                    cut - symbol_end));
+
+    // Record and table words of the cut visit
+    wait_records(1, 20000, "the record of the cut visit");
+    fibs = int'(record_store[0][0][11:8]);
+    check(fibs >= 3 && fibs < 12,
+          $sformatf("cut visit: %0d FIBs, at least the 3 of the first FIC symbol and fewer than 12", fibs));
+    check_header(0, record_length[0], 20, STATUS_OK, fibs, expected_eid(WORKLOAD), case_code(WORKLOAD),
+                 "cut visit");
+    bad = 0;
+    for (int word = 0; word < FIB_WORDS * fibs; word++)
+      if (record_store[0][3 + word] !== expected_word(WORKLOAD, 5 + word)) bad++;
+    check(bad == 0, $sformatf("cut visit: the FIBs are the first %0d of the frame, in order (%0d words wrong)",
+                              fibs, bad));
+    quality = record_store[0][2];
+    offset = real'($signed(quality[31:16]));
+    target = expected_offset(WORKLOAD);
+    check(offset - target <= 1.0 && target - offset <= 1.0,
+          $sformatf("cut visit: carrier offset %0d/256 carrier, tuner %.2f/256", $signed(quality[31:16]), target));
+    read_register(table_address(20, WORD_RESULT), result);
+    read_register(table_address(20, WORD_QUALITY), quality);
+    read_register(table_address(20, WORD_VISITS), count);
+    check(result == ({expected_eid(WORKLOAD), 16'h0} | (32'(fibs) << 8) | 32'(STATUS_OK)),
+          $sformatf("cut visit: RESULT %h, EId %h, %0d FIBs, OK, not interrupted", result, expected_eid(WORKLOAD),
+                    fibs));
+    check(quality == record_store[0][2], $sformatf("cut visit: QUALITY %h equals record word 2", quality));
+    check(count[15:0] == 16'd1, $sformatf("cut visit: VISITS %0d", count[15:0]));
+    check_fib_slots(0, fibs, WORKLOAD, "cut visit");
+    check_events(1, 0, "cut visit");
+
+    // The next entry follows, and the decoder stays idle up to its decode frame
+    wait_step(STEP_DECODE, 400_000, "visit after the time-out");
+    read_register(ADDR_STATUS, status);
+    check(request_count == 2 && request_log[1] == case_code(OFFSET_NEG455) && status[13:8] == 6'd21,
+          $sformatf("entry %0d (code %h) visited next, expected 21", status[13:8], request_log[1]));
+    read_register(ADDR_PERF_BUSY, later_busy);
+    read_register(ADDR_PERF_BITS, later_bits);
+    check(later_busy == busy && later_bits == bits,
+          $sformatf("decoder stopped at the time-out: PERF_BUSY %0d then %0d, PERF_BITS %0d then %0d",
+                    busy, later_busy, bits, later_bits));
+    check(bits >= 32'(FIB_WORDS * 32 * fibs), $sformatf("PERF_BITS %0d covers the %0d FIBs streamed", bits, fibs));
+    write_register(ADDR_PERF_BUSY, 32'h0);
+
+    // A whole decode after the cut one
+    wait_records(2, 1_300_000, "the record of the visit after the time-out");
+    check_record(1, 21, OFFSET_NEG455, "visit after the time-out");
+    check_table(1, 21, OFFSET_NEG455, 1, "visit after the time-out");
+    check_fib_slots(fibs, 12, OFFSET_NEG455, "visit after the time-out");
+    read_register(ADDR_PERF_BUSY, busy);
+    read_register(ADDR_PERF_BITS, bits);
+    read_register(ADDR_PERF_STARVE, starve);
+    check(bits == 32'(FIB_WORDS * 32 * expected_fibs(OFFSET_NEG455)) && starve == 0 &&
+          (busy == FRAME_STEPS || busy == 2 * FRAME_STEPS || busy == 4 * FRAME_STEPS),
+          $sformatf("visit after the time-out: PERF_BITS %0d, PERF_BUSY %0d, PERF_STARVE %0d", bits, busy, starve));
+    read_register(ADDR_RING, ring);
+    check(ring[21:16] == 0 && ring[4:0] == ring[12:8] && int'(ring[4:0]) == (fibs + 12) % 32,
+          $sformatf("RING %h: both records sent, the slots of both visits used once", ring));
+    check_events(2, 0, "after the time-out");
+  endtask
+
 
   // Host traffic on the table while visits end
   bit host_stop = '0;
@@ -1848,6 +1957,7 @@ module updraft_bgs_tb;
       "offsets":  needed = 7'b1001110;
       "noise":    needed = 7'b0110000;
       "apb":      needed = 7'b0010001;
+      "timeout":  needed = 7'b0000011;
       default:    needed = 7'b0000000;
     endcase
     for (int index = 0; index < CASES; index++) if (needed[index]) load_case(index);
@@ -1859,6 +1969,7 @@ module updraft_bgs_tb;
       "gap_abort":    watchdog_limit = 100_000;
       "noise":        watchdog_limit = 2_000_000;
       "apb":          watchdog_limit = 300_000;
+      "timeout":      watchdog_limit = 2_900_000;
       default:        watchdog_limit = 1000;
     endcase
     #1 $display("run %s, clk_root %.8f ns", test_name, period_ns);
@@ -1870,6 +1981,7 @@ module updraft_bgs_tb;
       "gap_abort":    run_gap_abort();
       "noise":        run_noise();
       "apb":          run_apb();
+      "timeout":      run_timeout();
       default:        fail({"unknown test ", test_name});
     endcase
     stop_requested = 1;
