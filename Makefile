@@ -4,7 +4,7 @@
 include flow/flow.mk
 include scripts/checks.mk
 
-.PHONY: ci check clean_flow
+.PHONY: ci check clean_flow signoff final_checks
 
 # The test command of CI
 ci:
@@ -13,6 +13,28 @@ ci:
 # The project's own checks and their bad cases
 check: check_floorplan check_floorplan_bad check_four_state check_four_state_bad \
        check_clock_report_bad check_scan_shift_bad
+
+# Everything from a clean checkout to GDS, then the whole sign-off and the own checks on the
+# final layout. The run's status and each check's are printed at the end.
+SIGNOFF_OUT := build/signoff/updraft_bgs
+SIGNOFF_SPEF := $(SIGNOFF_OUT)/parasitics
+
+signoff: gds
+	@status=0; \
+	signoff run signoff/updraft_bgs.toml || status=1; \
+	$(MAKE) --no-print-directory final_checks || status=1; \
+	exit $$status
+
+final_checks:
+	@status=0; \
+	SCAN_STITCHED=1 $(CHECK_FLOORPLAN) $(RESULTS)/final.odb flow/settings.tcl || status=1; \
+	for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	    CLOCK_DB=$(RESULTS)/final.odb CLOCK_SPEF=$(SIGNOFF_SPEF)/$$corner.spef CLOCK_CORNER=$$corner \
+	        CLOCK_OUT=$(CHECKS_BUILD)/clock_report/final_$$corner openroad -no_init -exit scripts/clock_report.tcl || status=1; \
+	done; \
+	scripts/scan_shift.sh $(RESULTS)/final.v || status=1; \
+	scripts/four_state.sh || status=1; \
+	exit $$status
 
 clean_flow:
 	rm -rf $(FLOW_BUILD)

@@ -33,7 +33,7 @@ define stage
 	fi
 endef
 
-.PHONY: views synth netlist floorplan pdn global_place place place_report flow images scan cts grt route finish gds layout sdc_check early check_floorplan check_floorplan_bad
+.PHONY: views synth netlist floorplan pdn global_place place place_report flow images scan cts grt route finish gds gds_only layout sdc_check early check_floorplan check_floorplan_bad
 
 # SRAM views for the flow
 # Liberty without the 0.04 ns input slew limit, which no sky130hd driver meets. The SDC's limit applies instead.
@@ -81,7 +81,7 @@ scan: place
 	$(call stage,scan,$(SETUP) flow/scan.tcl $(SDC) $(RESULTS)/3_place.odb,$(OPENROAD) flow/scan.tcl)
 
 cts: scan
-	$(call stage,cts,$(SETUP) flow/cts.tcl flow/clock_util.tcl $(SDC) $(RESULTS)/3_scan.odb,$(OPENROAD) flow/cts.tcl)
+	$(call stage,cts,$(SETUP) flow/cts.tcl flow/clock_util.tcl flow/fishbone.tcl $(SDC) $(RESULTS)/3_scan.odb,$(OPENROAD) flow/cts.tcl)
 
 grt: cts
 	$(call stage,grt,$(SETUP) flow/global_route.tcl $(SDC) $(RESULTS)/4_cts.odb,$(OPENROAD) flow/global_route.tcl)
@@ -98,7 +98,10 @@ KLAYOUT_LYT := $(FLOW_BUILD)/klayout/updraft_bgs.lyt
 GDS_IN := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
           $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
 
-gds: finish
+gds: finish gds_only
+
+# The GDS stage alone, on whatever final DEF is there
+gds_only:
 	$(call stage,gds,$(RESULTS)/final.def $(VIEWS),\
 	  mkdir -p $(dir $(KLAYOUT_LYT)) && \
 	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \

@@ -1,0 +1,46 @@
+# Global routing on met1 to met4, repair with routed parasitics, antenna repair
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $build/results/4_cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/updraft_bgs.sdc
+load_parasitics
+set_dont_use $dont_use_cells
+set_placement_padding -global -left 0 -right 0
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Signals on met1 to met4, clocks on met3 and met4; met5 carries only the supply
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
+# Capacity held back on the lower layers, where pin access crowds
+foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_macro_extension 2
+
+set reports $build/reports
+global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+
+# Repair with global-route parasitics; each round of placement changes is routed again
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization $utilization_limit
+repair_timing -hold -hold_margin 0.05 -max_utilization $utilization_limit
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_timing.rpt
+
+# Antennas, with margin for the detailed router's detours
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $reports/5_1_antennas.txt
+connect_supplies
+
+estimate_parasitics -global_routing
+report_timing_summary $reports/5_1_grt_summary.txt
+write_guides $build/results/route.guide
+write_stage 5_1_grt
