@@ -132,14 +132,25 @@ phase reference symbol, and in the next frame it demodulates and decodes the
 FIC. It then writes the entry's result and quality words, increments its visit
 count and streams one record.
 
+The acquire and decode steps (``STATUS`` steps 2 and 3) each get the whole
+``TIMEOUT``, counted from the start of the step, that is from ``gap_ack`` and
+from the end of the acquisition. The request step has no time-out and waits
+for ``gap_ack`` until the visit is abandoned. A step that runs out of time
+ends the visit with a result and a record like any other visit. If the decode
+was already under way, the result covers the FIBs that had passed their CRC by
+then. These are the FIBs that the record streams and ``RESULT`` counts, so a
+decode cut after its first FIB with FIG 0/0 still reports OK.
+
 ==========  ===========  ================================================================
 Status      Name         Meaning
 ==========  ===========  ================================================================
 0           NONE         never visited, or the frequency word was written since
-1           OK           ensemble found, ``EID`` valid
-2           NO_SIGNAL    no null found before the time-out (``TIMEOUT``)
+1           OK           ensemble found, ``EID`` valid, also when the time-out cut the decode
+                         after a FIB with FIG 0/0 had passed its CRC
+2           NO_SIGNAL    no null found in the step before its time-out (``TIMEOUT``)
 3           NO_DAB       a null was found but the phase reference peak stayed below ``PEAK_RATIO``
-4           NO_FIB       decoded, but no FIB passed its CRC or none held FIG 0/0
+4           NO_FIB       decoded, or cut by the time-out while decoding, but no FIB passed its
+                         CRC or none held FIG 0/0
 ==========  ===========  ================================================================
 
 Entries are visited in ascending order from the entry after the last one
@@ -194,8 +205,9 @@ Address   Name              Access  Fields
                                     [13:8] entry of the current or last visit, [19:16]
                                     visit step (0 idle, 1 request, 2 acquire, 3 decode,
                                     4 finish)
-0x00C     ``TIMEOUT``       RW      [19:0] no-signal time-out in units of 1,024 ``clk_root``
-                                    cycles, reset 8,480 (106.0 ms: one frame and 10 ms)
+0x00C     ``TIMEOUT``       RW      [19:0] time-out of each acquire and decode step, in units
+                                    of 1,024 ``clk_root`` cycles, reset 8,480 (106.0 ms: one
+                                    frame and 10 ms)
 0x010     ``PEAK_RATIO``    RW      [7:0] "no DAB" threshold, reset 32 (see the plan)
 0x014     ``RING``          RO      [4:0] write slot, [12:8] read slot, [21:16] FIBs held
 0x018     ``PERF_SYMBOL``   RW      [15:0] largest transform and demodulation time of any
@@ -222,10 +234,11 @@ Word   Name          Fields
 =====  ============  ==========================================================================
 0      ``FREQ``      [31] ``ENABLE``, [15:0] frequency code for ``gap_freq``
 1      ``RESULT``    [31:16] ensemble ID, [12] interrupted, [11:8] FIBs with good CRC in the
-                     last visit, [2:0] status
+                     last visit (n of its record), [2:0] status
 2      ``QUALITY``   [31:16] measured carrier offset, signed, in 1/256 carrier (3.906 Hz),
                      [15:0] link quality (phase error measure, see the plan), 0 when the
-                     visit decoded no FIC (NO_SIGNAL, NO_DAB)
+                     visit decoded no FIC (NO_SIGNAL, NO_DAB) and when the time-out came
+                     before the third FIC symbol was demodulated
 3      ``VISITS``    [15:0] visits ended with a result, wrapping
 =====  ============  ==========================================================================
 

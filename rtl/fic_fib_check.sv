@@ -98,10 +98,13 @@ module fic_fib_check
     if (data_bit)
       byte_shift <= {byte_shift[5:0], descrambled};
 
+  // A byte that ends in a restart cycle is not handed over. The frame results
+  // below are cleared in that cycle, and a FIB ending there must not reach
+  // the ring without them.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       byte_toggle <= 1'b0;
-    else if (data_bit && byte_end)
+    else if (data_bit && byte_end && !restart)
       byte_toggle <= !byte_toggle;
 
   always_ff @(posedge clk)

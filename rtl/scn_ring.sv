@@ -23,6 +23,7 @@ module scn_ring
   input  logic [15:0] visit_eid,
   input  logic [15:0] visit_freq,
   input  logic [31:0] visit_quality,
+  output logic [3:0]  kept_fibs,
   output logic        records_full,
 
   // Formatter
@@ -50,6 +51,7 @@ module scn_ring
 
   assign held       = write_pointer - read_pointer;
   assign visit_fibs = write_pointer - base_pointer;
+  assign kept_fibs  = visit_fibs[3:0];
   assign ring_slot  = write_pointer[4:0];
   assign read_slot  = read_pointer[4:0];
   assign ring_room  = held != 6'(RING_SLOTS);
@@ -93,7 +95,7 @@ module scn_ring
 
   always_ff @(posedge clk)
     if (record_push)
-      queue[push_index] <= {visit_fibs[3:0], visit_entry, visit_status, visit_eid, visit_freq, visit_quality};
+      queue[push_index] <= {kept_fibs, visit_entry, visit_status, visit_eid, visit_freq, visit_quality};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

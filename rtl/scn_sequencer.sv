@@ -35,6 +35,7 @@ module scn_sequencer
 
   // FIB ring
   input  logic [5:0]  ring_held,
+  input  logic [3:0]  kept_fibs,
   input  logic        records_full,
   output logic        ring_keep,
   output logic        record_push,
@@ -102,7 +103,6 @@ module scn_sequencer
   logic        fic_done_seen;
   logic [15:0] visit_offset;
   logic [15:0] visit_lq;
-  logic [3:0]  visit_fibs;
   logic        visit_eid_ok;
 
   logic visit_allowed;
@@ -142,15 +142,18 @@ module scn_sequencer
   assign record_push = state == S_PUSH && settle == 4'd0 && half_phase;
 
   assign table_entry   = state == S_SEARCH ? candidate : visit_entry;
-  assign table_result  = {visit_eid, 4'd0, visit_fibs, 5'd0, visit_status};
+  // RESULT and the record both count the FIBs in the ring
+  assign table_result  = {visit_eid, 4'd0, kept_fibs, 5'd0, visit_status};
   assign table_quality = {visit_offset, visit_lq};
 
+  // RESULT is written only once settle has run out, so that a FIB still in
+  // the clk_half ring writer when the decoder stops is in kept_fibs
   always_comb begin
     table_op = OP_NONE;
     if (!op_started)
       case (state)
         S_SEARCH:  table_op = OP_READ_FREQ;
-        S_FINISH:  table_op = OP_FINISH;
+        S_FINISH:  table_op = settle == 4'd0 ? OP_FINISH : OP_NONE;
         S_ABANDON: table_op = OP_INTERRUPT;
         default:   table_op = OP_NONE;
       endcase
@@ -181,8 +184,7 @@ module scn_sequencer
   logic [2:0] finish_status;
 
   assign decode_complete = (dec_done_seen || chain_dec_done) && (fic_done_seen || fic_done);
-  assign decode_ok       = fic_done ? fib_ok_count != 4'd0 && eid_valid
-                                    : visit_fibs != 4'd0 && visit_eid_ok;
+  assign decode_ok       = fic_done ? fib_ok_count != 4'd0 && eid_valid : visit_eid_ok;
 
   always_comb begin
     abandon_now   = 1'b0;
@@ -237,7 +239,6 @@ module scn_sequencer
       visit_eid_ok    <= 1'b0;
       visit_offset    <= 16'd0;
       visit_lq        <= 16'd0;
-      visit_fibs      <= 4'd0;
       null_seen       <= 1'b0;
       dec_done_seen   <= 1'b0;
       fic_done_seen   <= 1'b0;
@@ -270,7 +271,6 @@ module scn_sequencer
       end
       if (fic_done && state == S_DECODE) begin
         fic_done_seen <= 1'b1;
-        visit_fibs    <= fib_ok_count;
         visit_eid_ok  <= eid_valid;
         visit_eid     <= eid;
       end
@@ -307,7 +307,6 @@ module scn_sequencer
                 visit_eid_ok <= 1'b0;
                 visit_offset <= 16'd0;
                 visit_lq     <= 16'd0;
-                visit_fibs   <= 4'd0;
                 searched     <= 6'd0;
                 state        <= S_REQUEST;
               end else if (table_enable) begin
@@ -347,8 +346,16 @@ module scn_sequencer
               state         <= S_DECODE;
             end
 
-          S_FINISH:
+          // A decode cut by the time-out keeps the EId of the FIBs that passed.
+          // The decoder clears it at the edge that ends fic_abort, so it is
+          // read while fic_abort is high.
+          S_FINISH: begin
+            if (fic_abort && eid_valid) begin
+              visit_status <= STATUS_OK;
+              visit_eid    <= eid;
+            end
             if (table_done) state <= S_PUSH;
+          end
 
           S_PUSH:
             if (record_push) begin

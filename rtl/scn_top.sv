@@ -181,6 +181,7 @@ module scn_top (
 
   // Visit sequencer
   logic        ring_keep;
+  logic [3:0]  kept_fibs;
   logic        record_push;
   logic        records_full;
   logic [2:0]  visit_status;
@@ -208,6 +209,7 @@ module scn_top (
     .freq_hit        (freq_hit),
     .table_entry     (table_entry),
     .ring_held       (held),
+    .kept_fibs       (kept_fibs),
     .records_full    (records_full),
     .ring_keep       (ring_keep),
     .record_push     (record_push),
@@ -261,6 +263,7 @@ module scn_top (
     .visit_eid      (visit_eid),
     .visit_freq     (gap_freq),
     .visit_quality  (table_quality),
+    .kept_fibs      (kept_fibs),
     .records_full   (records_full),
     .record_taken   (record_taken),
     .slot_freed     (slot_freed),

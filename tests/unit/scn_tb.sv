@@ -624,6 +624,7 @@ module scn_tb;
     check(fic_abort_count == previous + 1, "decode time-out aborts the decoder");
     gap_ack = 1'b0;
     check_record(11, 40, 1, 3'd4, 16'h0, 16'h0140, 32'h0007_0000);
+    check_entry(40, {16'h0, 4'd0, 4'd1, 5'd0, 3'd4}, 32'h0007_0000, 16'd2, "visit 11");
     write_reg(12'h00c, 32'd8480);
 
     // Visit 12 is abandoned when SCAN_ENABLE is cleared during the request
@@ -633,7 +634,7 @@ module scn_tb;
     wait_clk(4);
     check(!gap_retune, "clearing SCAN_ENABLE cancels the request");
     wait_idle("visit 12");
-    check_entry(40, {16'h0, 4'd0, 4'd0, 5'd0, 3'd4} | 32'h0000_1000, 32'h0007_0000, 16'd2,
+    check_entry(40, {16'h0, 4'd0, 4'd1, 5'd0, 3'd4} | 32'h0000_1000, 32'h0007_0000, 16'd2,
                 "visit 12 abandoned");
     write_reg(12'h004, 32'd1);
 
