@@ -132,6 +132,15 @@ set_input_delay {*}$at_scan -max $scan_budget $scan_inputs
 set_input_delay {*}$at_scan -min 0.0 $scan_inputs
 set_output_delay {*}$at_scan -max $scan_budget $scan_outputs
 set_output_delay {*}$at_scan -min 0.0 $scan_outputs
+if {$sdc_mode eq "flow"} {
+    # Functional mode times the scan ports against clk_root, so the flow repairs them against both clocks
+    set at_root_scan [at_mean_arrival clk_root]
+    set root_scan_budget [expr {0.4 * $root_period}]
+    set_input_delay {*}$at_root_scan -add_delay -max $root_scan_budget [get_ports {scan_in[*]}]
+    set_input_delay {*}$at_root_scan -add_delay -min 0.0 [get_ports {scan_in[*]}]
+    set_output_delay {*}$at_root_scan -add_delay -max $root_scan_budget [get_ports {scan_out[*]}]
+    set_output_delay {*}$at_root_scan -add_delay -min 0.0 [get_ports {scan_out[*]}]
+}
 
 # Asynchronous inputs
 # rst_n and presetn assert asynchronously and release through the reset synchronizers

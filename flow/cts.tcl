@@ -78,11 +78,10 @@ if {[info exists ::env(CTS_TREE_ONLY)]} {
 read_sdc constraints/updraft_bgs.sdc
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization $utilization_limit
-repair_timing -hold -hold_margin 0.05 -max_utilization $utilization_limit
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
 detailed_placement
 check_placement -verbose
 connect_supplies
-report_timing_summary $build/reports/4_cts_summary.txt
+report_timing_summary $build/reports/4_1_cts_summary.txt
 
-write_stage 4_cts
+write_stage 4_1_cts

@@ -15,7 +15,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$ma
 foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-set_macro_extension 2
+# SRAM pins sit on the macro edge, so the gcells around a macro keep their capacity
+set_macro_extension 0
 
 set reports $build/reports
 global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_congestion.rpt -verbose
@@ -28,8 +29,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization $utilization_limit
-repair_timing -hold -hold_margin 0.05 -max_utilization $utilization_limit
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_timing.rpt

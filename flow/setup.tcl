@@ -14,13 +14,16 @@ foreach sram $srams {
     read_lef $build/views/$sram.lef
 }
 
-# Setup at the slow corner, hold at both
-define_corners ss_100C_1v60 ff_n40C_1v95
-read_liberty -corner ss_100C_1v60 $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib
-read_liberty -corner ff_n40C_1v95 $cell_libs/sky130_fd_sc_hd__ff_n40C_1v95.lib
-foreach sram $srams {
-    read_liberty -corner ss_100C_1v60 $build/views/$sram.lib
-    read_liberty -corner ff_n40C_1v95 $build/views/$sram.lib
+# Setup at the slow corner, hold at both. FLOW_CORNERS names one of them for a session of
+# its own: with both loaded, a divided clock at the fast corner takes the slow corner's
+# latency up to its gate, and hold repair then pads crossings that have no hold problem.
+set flow_corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : {ss_100C_1v60 ff_n40C_1v95}}]
+define_corners {*}$flow_corners
+foreach corner $flow_corners {
+    read_liberty -corner $corner $cell_libs/sky130_fd_sc_hd__$corner.lib
+    foreach sram $srams {
+        read_liberty -corner $corner $build/views/$sram.lib
+    }
 }
 
 proc um {value} {
@@ -63,7 +66,7 @@ proc report_timing_summary {file} {
         lappend clocks [get_name $clock]
     }
     foreach group [concat [lsort $clocks] asynchronous {{path delay}}] {
-        set paths [find_timing_paths -path_group [list $group] -path_delay max -corner ss_100C_1v60 \
+        set paths [find_timing_paths -path_group [list $group] -path_delay max -corner [lindex $::flow_corners 0] \
                        -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e9]
         set wns 1e9
         set tns 0.0
@@ -74,7 +77,7 @@ proc report_timing_summary {file} {
         }
         puts $out [format "%-14s %10.3f %10.3f %10d" [string map {" " _} $group] $wns $tns [llength $paths]]
     }
-    foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+    foreach corner $::flow_corners {
         puts $out [format "hold_wns_%s %.3f" $corner [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]]
     }
     set cell_area 0.0
