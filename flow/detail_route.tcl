@@ -4,8 +4,8 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $build/results/5_1_grt.odb
 set_thread_count $::env(NUM_CORES)
 set reports $build/reports
-set route_args [list -output_drc $reports/5_2_route_drc.rpt -bottom_routing_layer $min_routing_layer \
-                    -top_routing_layer $max_routing_layer -droute_end_iter 64 -verbose 1]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
+set route_args [list -output_drc $reports/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1]
 
 detailed_route {*}$route_args
 

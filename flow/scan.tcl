@@ -266,6 +266,13 @@ foreach inst [$block getInsts] {
     }
 }
 
+# One tie cell beside every constant input. A shared tie net runs to SRAM pins across the
+# die, where no diode can mend its antenna ratio, and breaks the slew limit on the way.
+foreach port {LO HI} {
+    set tie_lib [get_name [get_property [lindex [get_lib_cell sky130_fd_sc_hd__conb_1] 0] library]]
+    repair_tie_fanout -separation 2 $tie_lib/sky130_fd_sc_hd__conb_1/$port
+}
+
 # Electrical repair of the new nets, then legalization of the new cells
 connect_supplies
 estimate_parasitics -placement
