@@ -303,32 +303,48 @@ Clock tree
 ~~~~~~~~~~
 
 SRAM clock pins have their own drivers from their own always-open gate, apart
-from the register trees. Large register groups (the butterfly pipeline, the
-ACS array, capture) get a trunk with ribs from their gate, following the
-trunk-and-rib method of "Fishbone clock networks for ten-million-gate blocks".
-Smaller groups use the tree builder under their gate. The test mux sits at the
-``clk_root`` pin and the gate row just north of it, so each gate drives its own
-trunk of clkbuf_16 on met3 and met4.
+from the register trees. The test mux sits at the ``clk_root`` pin and the gate
+row just north of it, so every tree starts from one point.
 
-The insertion budget at the slow corner, from OpenSTA figures of 0.47 ns for a
-clkbuf_16 stage driving 1 mm of met4 and 0.71 ns for 2 mm:
+The six register gates drive trunk-and-rib trees, following the method of
+"Fishbone clock networks for ten-million-gate blocks". A group wider than 1 mm
+is cut into strips of equal width, and each strip gets its own fishbone:
 
-==========================================  ===========
-Stage                                       Budget (ns)
-==========================================  ===========
-``clk_root`` port, input net and test mux   0.6
-one clock gate (sdlclkp_4)                  0.5
-trunk up to 3.3 mm, about 0.4 ns a mm       1.4
-rib and leaf buffer                         0.5
-total insertion                             3.0
-==========================================  ===========
+* a feed of clkbuf_16 repeaters, one at the gate and one about every 700 um,
+  up from the gate row and across to the middle of the strip,
+* a junction buffer there, driving two half trunks (south and north) along
+  the strip's median x,
+* on every rib, 100 um apart, one clkbuf_16 rib driver for each side of the
+  trunk,
+* leaf buffers along each rib, each clocking at most 20 registers within 100 um.
 
-The limit is 3.5 ns. It holds only if no clocked pin lies more than 3.3 mm
-(Manhattan) from the ``clk_root`` pin, which is why the northwest corner of the
-north leg holds no macro. Skew within a domain is aimed at 0.4 ns against a
-limit of 0.6 ns. The arrival difference between a root register and a half or
-quarter register on a crossing path must stay within 0.5 ns at both corners,
-and the matching gates make that a matter of matching trunk lengths.
+Below the feed every register is therefore four buffers deep. The two SRAM
+gates and the ``pclk`` mux get trees from the tree builder, without its latency
+balancing, which would put delay buffers ahead of the gates. The fifteen trees
+are then balanced by delay cells in front of each, to within about 60 ps of the
+slowest tree's mean arrival at the slow corner.
+
+A clkbuf_16 stage at ss_100C_1v60 takes 0.35 to 0.45 ns on these wires, and
+the farthest registers lie 3.3 mm from the pin, so the insertion comes to
+about 4.2 ns. That is over the 3.5 ns limit, which assumed 0.4 ns a mm of trunk
+with no repeater level of its own. Port budgets count from the mean clock
+arrival, so the insertion reaches the hand-off only through the on-chip
+variation of the clock path. What the timing needs is the balance:
+
+==========================================  ===========  ===========
+Stage (slow corner, run 005)                Budget (ns)  Built (ns)
+==========================================  ===========  ===========
+``clk_root`` port and test mux              0.6          0.55
+one clock gate (sdlclkp_4)                  0.5          0.40
+feed, junction and half trunk               1.4          2.2 to 2.5
+rib driver and leaf buffer                  0.5          0.9 to 1.1
+total insertion                             3.0          3.7 to 4.4
+==========================================  ===========  ===========
+
+Skew within a domain is aimed at 0.4 ns against a limit of 0.6 ns. The arrival
+difference between a root register and a half or quarter register on a crossing
+path must stay within 0.5 ns at both corners. The matching gates and the
+balance make that a matter of the trees' spread, not of their depth.
 
 Resets
 ------
@@ -356,11 +372,23 @@ Scan
 ----
 
 The RTL declares ``scan_in[7:0]`` and ``scan_out[7:0]``, with ``scan_out`` tied
-low. The flow replaces flops with scan flops and stitches eight chains by
-location, balanced in length, with lockup latches where a chain crosses
-between clock-tree branches, and no chain ending on a synchronizer's first
-stage. In shift mode (``test_mode`` 1, ``scan_en`` 1) every register runs on
-``scan_clk`` through the muxes and the open gates.
+low. The floorplan stage replaces every flop with its scan twin and ties its
+scan enable to ``scan_en``. After placement the scan stage stitches eight
+chains by location:
+
+* each flop is assigned to the tree branch of its clock gate or clock mux,
+* the flops of a branch are ordered on a serpentine through 100 um bands,
+* the branches follow one another, largest first, in one list that is cut
+  into eight chains of equal length,
+* where a chain passes from one branch to the next, a lockup latch (dlxtn,
+  open while the launching clock is low) holds the bit for half a cycle,
+* a synchronizer's first stage is always followed by its own second stage, so
+  no chain ends on it and its output feeds nothing new.
+
+``scan_in`` and ``scan_out`` get buffers beside their pins. The 7,833 flops
+give chains of 979 and 980 flops with six lockup latches. In shift mode
+(``test_mode`` 1, ``scan_en`` 1) every register runs on ``scan_clk`` through
+the muxes and the open gates.
 
 Floorplan
 ---------

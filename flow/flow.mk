@@ -120,8 +120,9 @@ place_report: place
 flow: place_report
 
 # Layout pictures for run records
-images: place
-	@for stage in 2_floorplan 3_place; do \
+images:
+	@for stage in 2_floorplan 3_place 4_cts final; do \
+	    [ -f $(RESULTS)/$$stage.odb ] || continue; \
 	    openroad -python -exit flow/layout_image.py $(RESULTS)/$$stage.odb $(FLOW_BUILD)/reports/$$stage.svg \
 	        > $(FLOW_BUILD)/logs/image_$$stage.log 2>&1 && \
 	    convert $(FLOW_BUILD)/reports/$$stage.svg $(FLOW_BUILD)/reports/$$stage.png && \

@@ -82,6 +82,25 @@ for (column, row), area in register_area.items():
     shapes.append(f'<rect x="{column * bin_px}" y="{row * bin_px}" width="{bin_px}" height="{bin_px}" '
                   f'fill="#d02020" fill-opacity="{0.2 + 0.7 * level:.2f}"/>')
 
+# Clock nets below the gates, from each driver to its loads
+for net in block.getNets():
+    if net.getSigType() != "CLOCK":
+        continue
+    driver = None
+    loads = []
+    for iterm in net.getITerms():
+        box = iterm.getInst().getBBox()
+        point = (x((box.xMin() + box.xMax()) // 2), y((box.yMin() + box.yMax()) // 2))
+        if iterm.isOutputSignal():
+            driver = point
+        elif not iterm.getInst().getMaster().isSequential():
+            loads.append(point)
+    if driver is None:
+        continue
+    for load in loads:
+        labels.append(f'<line x1="{driver[0]:.1f}" y1="{driver[1]:.1f}" x2="{load[0]:.1f}" y2="{load[1]:.1f}" '
+                      f'stroke="#00a000" stroke-width="0.8"/>')
+
 for bterm in block.getBTerms():
     for bpin in bterm.getBPins():
         if bterm.getSigType() in ("POWER", "GROUND"):

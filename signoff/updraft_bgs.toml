@@ -111,3 +111,9 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous resets, released through reset_sync in each domain"
+
+# scan lockup latches, open while the launching clock is low
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock-tree branch to the next"
