@@ -47,11 +47,28 @@ Mutant  Change                                       Why it survives
 Two control survivors (94 and 100, the starvation counter stuck at 0) cannot be
 reached at ``ACS_UNITS`` = 32, where the decoder never waits inside a symbol.
 Mutant 108 (the decoder not aborted on a decode time-out) is reachable with a
-time-out in the middle of the FIC symbols. That run would add about 1.2
-million cycles, and it is the next test to write.
+time-out in the middle of the FIC symbols, which the bench run ``timeout`` now
+sets up (about 2.7 million cycles).
 
 Mutant 25 shows a real limit of the bench, which follows from a finding about
 the design: the null detector loses nulls at about 12 dB SNR, while the model
 finds them down to 2 dB and the decoder works from about 6 dB. No case the
 block can acquire is therefore near the decoder's threshold. This is listed as
 a weakness of the null detector.
+
+Third round
+-----------
+
+The same draw on the RTL of commit 791cb2b, with the ``timeout`` run added,
+catches 17 of 30 over all modules (bar 26, still open) and 18 of 20 in control
+logic. Mutant 2 (the link-quality preset) is now caught by the noise run's
+check that ``QUALITY`` is 0 for a visit that decoded nothing, and mutant 108 by
+the ``timeout`` run, which found that a decode cut by the time-out left
+``RESULT`` at NO_FIB with no FIBs while the record streamed them. The RTL was
+fixed for that. The other thirteen survivors of the first table remain, for
+the reasons given there::
+
+    OPEN  mutants      1 of 2 items passed, 2839 s
+            fail all: 56.667 % (at least 85), 17 of 30 caught (1 others proved equivalent)
+
+The bench took 123 s for its eight runs in that sign-off run.
