@@ -33,7 +33,7 @@ final_checks:
 	        CLOCK_OUT=$(CHECKS_BUILD)/clock_report/final_$$corner openroad -no_init -exit scripts/clock_report.tcl || status=1; \
 	done; \
 	scripts/scan_shift.sh $(RESULTS)/final.v || status=1; \
-	scripts/four_state.sh || status=1; \
+	scripts/four_state.sh $(RESULTS)/final.v || status=1; \
 	exit $$status
 
 clean_flow:

@@ -93,7 +93,7 @@ for net in block.getNets():
         point = (x((box.xMin() + box.xMax()) // 2), y((box.yMin() + box.yMax()) // 2))
         if iterm.isOutputSignal():
             driver = point
-        elif not iterm.getInst().getMaster().isSequential():
+        elif not iterm.getInst().getMaster().isSequential() and "__diode_" not in iterm.getInst().getMaster().getName():
             loads.append(point)
     if driver is None:
         continue

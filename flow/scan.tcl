@@ -150,6 +150,25 @@ for {set k 0} {$k < $scan_chains} {incr k} {
     set start [expr {$end + 1}]
 }
 
+# Each chain ends on a flop with a reset, so that scan_out is known once rst_n has been
+# applied in functional mode. The nearest such flop is moved to the end of its chain.
+proc has_reset {inst} {
+    regexp {^sky130_fd_sc_hd__sdf(r|s)} [[$inst getMaster] getName]
+}
+set chains [lmap chain $chains {
+    set last [expr {[llength $chain] - 1}]
+    for {set index $last} {$index >= 0} {incr index -1} {
+        set inst [lindex $chain $index 1]
+        if {[has_reset $inst] && ![dict exists $second_stage [$inst getName]]
+            && [lsearch -exact [dict values $second_stage] $inst] < 0} break
+    }
+    if {$index >= 0 && $index < $last} {
+        set item [lindex $chain $index]
+        set chain [concat [lreplace $chain $index $index] [list $item]]
+    }
+    set chain
+}]
+
 # scan_out ports leave the tie-low net that synthesis gave them
 set tie_net [[$block findBTerm {scan_out[0]}] getNet]
 for {set k 0} {$k < $scan_chains} {incr k} {

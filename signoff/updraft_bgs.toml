@@ -117,3 +117,9 @@ reason = "asynchronous resets, released through reset_sync in each domain"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock-tree branch to the next"
+
+# APB byte address bits
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "every register is a 32-bit word at a word address, so the byte address bits are not decoded"
