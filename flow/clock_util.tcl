@@ -139,6 +139,13 @@ proc tree_units {} {
             }
         }
     }
+    # The APB tree too: in shift mode every register is on scan_clk, and its ports are timed
+    # from the mean arrival over all of them
+    foreach iterm [[[[$block findInst u_clk.u_pclk_mux.u_cell] findITerm X] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend units [list pclk pclk [[$iterm getInst] getName]]
+        }
+    }
     foreach inst [$block getInsts] {
         if {[regexp {^fishbone_(u_gate_[a-z]+)_s\d+_feed1$} [$inst getName] -> gate]} {
             lappend units [list [string range [$inst getName] 9 end] [gate_clock $gate] [$inst getName]]

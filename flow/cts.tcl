@@ -37,8 +37,20 @@ if {[info exists ::env(CTS_FROM_TREE)]} {
     }]
     set_placement_padding -global -left 0 -right 0
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-    set tree_nets [list [[gate_output_net u_gate_root_sram] getName] [[gate_output_net u_gate_half_sram] getName] \
-                       [[[[$block findInst u_clk.u_pclk_mux.u_cell] findITerm X] getNet] getName]]
+    # The SRAM gates and the pclk mux each drive one clkbuf_16 beside them, which takes the
+    # tree builder's long root wire in place of the gate
+    set tree_nets {}
+    foreach driver {u_clk.u_gate_root_sram.u_cell/GCLK u_clk.u_gate_half_sram.u_cell/GCLK u_clk.u_pclk_mux.u_cell/X} {
+        lassign [split $driver /] name pin
+        set inst [$block findInst $name]
+        set box [$inst getBBox]
+        set root_name tree_root_[lindex [split $name .] 1]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets [[[$inst findITerm $pin] getNet] getName]] \
+            -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMax] / 1000.0 + 3.0}]] -buffer_name $root_name
+        foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
+            if {![$iterm isOutputSignal]} { lappend tree_nets [[[[$iterm getInst] findITerm X] getNet] getName] }
+        }
+    }
     foreach gate {u_gate_root u_gate_dem u_gate_xfm u_gate_qtr u_gate_acs u_gate_half} {
         if {$clock_tree_style eq "fishbone"} {
             build_gate_fishbones $gate $strip_width $rib_pitch $leaf_size $leaf_span

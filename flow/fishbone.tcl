@@ -122,7 +122,7 @@ proc build_fishbone {name gate sinks rib_pitch leaf_size leaf_span} {
                 set sum_y [expr {$sum_y + [lindex $sink 2]}]
             }
             set count [llength $cluster]
-            set master [expr {$count > 8 ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__clkbuf_4"}]
+            set master [expr {$count > 10 ? "sky130_fd_sc_hd__clkbuf_16" : ($count > 5 ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__clkbuf_4")}]
             lassign [fishbone_buffer fishbone_${name}_leaf$leaves $master \
                          [expr {$sum_x / $count}] [expr {$sum_y / $count}]] leaf leaf_net
             [$leaf findITerm A] connect $rib_net

@@ -9,7 +9,8 @@
 #   lose a bit,
 # - a synchronizer's first stage is always followed by its own second stage, so no chain
 #   ends on it and its output feeds nothing new.
-# scan_in and scan_out get their own buffers beside the pins.
+# scan_in gets a buffer beside its pin, and scan_out an AND with scan_en, which keeps it low
+# in functional mode.
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $build/results/3_place.odb
@@ -182,6 +183,15 @@ if {$tie_net ne "NULL" && [$tie_net getName] eq {scan_out[0]}} {
 }
 
 set buffer_master [$db findMaster sky130_fd_sc_hd__buf_4]
+set out_gate_master [$db findMaster sky130_fd_sc_hd__and2_4]
+
+# scan_en as the flops' enables see it, after its input buffer
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+foreach iterm [$scan_enable_net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "A"} {
+        set scan_enable_net [[[$iterm getInst] findITerm X] getNet]
+    }
+}
 set lockup_master [$db findMaster sky130_fd_sc_hd__dlxtn_1]
 
 proc place_near {inst x y} {
@@ -240,15 +250,16 @@ for {set k 0} {$k < $scan_chains} {incr k} {
         set previous_inst $inst
     }
 
-    # last output, its buffer, scan_out[k]
+    # last output, gated by scan_en so that scan_out stays low in functional mode, to scan_out[k]
     set out_term [$block findBTerm "scan_out\[$k\]"]
     set out_net [odb::dbNet_create $block "scan_out\[$k\]"]
     $out_term connect $out_net
-    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buf_$k"]
+    set gate [odb::dbInst_create $block $out_gate_master "scan_out_gate_$k"]
     lassign [pin_location $out_term] px py
-    place_near $buffer $px [expr {$py + [um 12.0]}]
-    [$buffer findITerm A] connect $previous_net
-    [$buffer findITerm X] connect $out_net
+    place_near $gate $px [expr {$py + [um 12.0]}]
+    [$gate findITerm A] connect $previous_net
+    [$gate findITerm B] connect $scan_enable_net
+    [$gate findITerm X] connect $out_net
 }
 utl::report "Scan chains: $scan_chains, lengths [join $lengths { }], lockup latches $lockups"
 

@@ -34,7 +34,7 @@ set dont_use_cells {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky13
 set clock_tree_style [expr {[info exists ::env(CLOCK_TREE_STYLE)] ? $::env(CLOCK_TREE_STYLE) : "fishbone"}]
 set strip_width 1000.0
 set rib_pitch 100.0
-set leaf_size 20
+set leaf_size 14
 set leaf_span 100.0
 
 # Routing

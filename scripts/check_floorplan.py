@@ -320,7 +320,7 @@ else:
                         return "flop", inst.findITerm("Q").getNet()
                     if name == "D" and "__dlxtn_" in master:
                         return "latch", inst.findITerm("Q").getNet()
-                    if name == "A" and re.search(r"__(buf|clkbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_", master):
+                    if name == "A" and re.search(r"__(buf|clkbuf|and2|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_", master):
                         out = inst.findITerm("X").getNet()
                         if out is not None:
                             following.append(out)

@@ -123,3 +123,18 @@ reason = "lockup latches where a scan chain passes from one clock-tree branch to
 what = "unread_input"
 names = ["paddr[0]", "paddr[1]"]
 reason = "every register is a 32-bit word at a word address, so the byte address bits are not decoded"
+
+# APB bridge: four-phase request and acknowledge between pclk and clk_root, and the core's
+# reset state, each through a two-flop synchronizer (u_sync_core, u_sync_pclk)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.acknowledge", "u_apb.busy", "u_apb.drain_acknowledge", "u_apb.drain_request", "u_rst.core_in_reset"]
+modes = ["func"]
+reason = "handshake levels and a status level, each held until the other side has seen it"
+
+# the request's payload and the response, loaded only while their handshake holds them still
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.address_q", "u_apb.write_q", "u_apb.wdata_q", "u_apb.response_data", "u_apb.response_error"]
+modes = ["func"]
+reason = "captured on the synchronized request or acknowledge, while the sending side holds them"
