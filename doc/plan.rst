@@ -114,7 +114,7 @@ null detector               short average (time constant 32 samples) against a l
                             that ends it
 guard correlation           sum of guard sample times conj(useful sample n + 1,544) over the stored rows;
                             an offset of e carriers turns it by -2 pi e
-FFT scaling                 the first S passes halve, S = msb(sum of |x| over the 2,048 samples) - 16,
+FFT scaling                 the first S passes halve, S = msb(sum of \|x\| over the 2,048 samples) - 16,
                             clamped to 0 to 11, which puts the spectrum near 2^11 rms; the IFFT halves in
                             every pass
 integer search              differential products decided to the nearest quarter turn, nine accumulators
@@ -123,10 +123,10 @@ product and IFFT            Y[k] conj(PRS[k - s]) written at natural index k, so
                             order; the impulse-response peak index, wrapped to -1,024 to 1,023, is the
                             timing offset, and later windows start 16 samples earlier than it says, so a
                             null dated a few samples late keeps the FFT clear of the next symbol
-"no DAB"                    the PRS is found when 8,192 x peak >= ``PEAK_RATIO`` x sum of |h| over the
+"no DAB"                    the PRS is found when 8,192 x peak >= ``PEAK_RATIO`` x sum of \|h\| over the
                             2,048 IFFT samples, that is a peak of at least ``PEAK_RATIO`` / 4 times the
                             mean; noise alone gives 3 to 4, and the reset value 32 asks for 8
-stored carriers             8-bit I and Q, saturate(round(Y / 2^sh)), sh = msb(sum of |Y| over the PRS
+stored carriers             8-bit I and Q, saturate(round(Y / 2^sh)), sh = msb(sum of \|Y\| over the PRS
                             carriers) - 15, clamped to 0 to 8
 soft bits                   saturate to +-7 of round(Re or Im of y8(l) conj(y8(l-1)) / 2^ss), ss 7 or 8
                             from the same magnitude sum; positive means a 0 bit
@@ -139,31 +139,31 @@ magnitude                   abs(z) is approximated by max(abs(re), abs(im)) + mi
 Units
 -----
 
-=================  ========  =============  ====================================================  =========
-Unit               Prefix    Clock          Function                                              Cells
-=================  ========  =============  ====================================================  =========
-Capture            ``cap_``  clk_qtr,       input registers, half-band 2:1 decimator (time-shared   4,500
+=================  ========  =============  ========================================================  =========
+Unit               Prefix    Clock          Function                                                  Cells
+=================  ========  =============  ========================================================  =========
+Capture            ``cap_``  clk_qtr,       input registers, half-band 2:1 decimator (time-shared     4,500
                              clk_root       MAC), NCO derotator, null detector, PRS guard store
                                             and correlation, writer to the symbol buffer
-Transform engine   ``xfm_``  clk_root       2,048-point FFT and IFFT in place, two radix-2          13,000
+Transform engine   ``xfm_``  clk_root       2,048-point FFT and IFFT in place, two radix-2            13,000
                                             butterflies a cycle, twiddle ROM with two reads a
                                             cycle, four-bank buffer arbiter
-Sync and           ``dem_``  clk_root       chain controller, fractional offset (CORDIC), PRS      7,000
+Sync and           ``dem_``  clk_root       chain controller, fractional offset (CORDIC), PRS         7,000
 demodulation                                derotation, integer offset search, product and peak
                                             search, DQPSK two carriers a cycle, de-interleaver,
                                             link quality
-FIC decoder        ``fic_``  clk_half,      soft-bit FIFO, depuncturing (PI 16, PI 15, tail),      12,000
+FIC decoder        ``fic_``  clk_half,      soft-bit FIFO, depuncturing (PI 16, PI 15, tail),         12,000
                              clk_root       branch metrics (133, 171, 145, 133 octal),
                                             ``ACS_UNITS`` add-compare-select units, traceback on
                                             clk_root, descrambler, FIB CRC-16, FIG 0/0 parser
-Scan control       ``scn_``  clk_root,      visit sequencer and gap handshake, ensemble table,     5,000
+Scan control       ``scn_``  clk_root,      visit sequencer and gap handshake, ensemble table,        5,000
                              clk_half       register file, counters, FIB ring pointers, result
                                             formatter
-APB bridge         ``apb_``  pclk,          APB3 slave with wait states, four-phase handshake      600
+APB bridge         ``apb_``  pclk,          APB3 slave with wait states, four-phase handshake         600
                              clk_root       into clk_root, drain after ``presetn``
-Clocks, resets     ``clk_``, all            test muxes, phase counter, clock gates, reset          300
+Clocks, resets     ``clk_``  all            test muxes, phase counter, clock gates, reset             300
                    ``rst_``                 synchronizers
-=================  ========  =============  ====================================================  =========
+=================  ========  =============  ========================================================  =========
 
 The cell figures are the estimates the plan started from, 42,000 before scan
 at ``ACS_UNITS`` = 64 and about 38,000 at 32. ``ACS_UNITS`` takes 16, 32 or 64,
@@ -253,18 +253,18 @@ exactly one ``sdlclkp`` of the same size, so the three domains match at both
 corners. The functional gating of each unit is folded into the same gate
 (enable = phase and unit active), so gates stay at one level.
 
-==================  ====================  ==========================================
-Gate                Enable                Loads
-==================  ====================  ==========================================
-``u_gate_root``     open                  root registers
-``u_gate_root_sram`` open                 clock pins of the nine clk_root SRAMs
-``u_gate_xfm``      engine active         transform engine
-``u_gate_dem``      demodulator active    demodulator datapath
-``u_gate_half``     p is 1 or 3           clk_half registers
-``u_gate_half_sram`` p is 1 or 3          ``fib_ring`` clock pins
-``u_gate_acs``      p is 1 or 3, decoding ACS array
-``u_gate_qtr``      p is 3                capture
-==================  ====================  ==========================================
+======================  ======================  ==========================================
+Gate                    Enable                  Loads
+======================  ======================  ==========================================
+``u_gate_root``         open                    root registers
+``u_gate_root_sram``    open                    clock pins of the nine clk_root SRAMs
+``u_gate_xfm``          engine active           transform engine
+``u_gate_dem``          demodulator active      demodulator datapath
+``u_gate_half``         p is 1 or 3             clk_half registers
+``u_gate_half_sram``    p is 1 or 3             ``fib_ring`` clock pins
+``u_gate_acs``          p is 1 or 3, decoding   ACS array
+``u_gate_qtr``          p is 3                  capture
+======================  ======================  ==========================================
 
 In ``test_mode`` every gate's test enable holds it open, which is the divider
 bypass. ``pclk`` has its own ``clock_mux`` with ``scan_clk``.

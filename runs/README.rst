@@ -2,10 +2,11 @@ Runs
 ====
 
 Each flow run that decided something has a record here, with lines from the tool
-reports and a picture of the layout. Timing is at ss_100C_1v60 with both corners
-loaded, WNS and TNS over all setup groups, hold at ff_n40C_1v95. Before the clock
-tree is built, clocks are ideal. Overflow and DRC need routing, which no run has
-reached yet.
+reports and a picture of the layout. Up to run 005, timing is the flow's own at
+ss_100C_1v60 with both corners loaded, WNS and TNS over all setup groups, hold at
+ff_n40C_1v95, and clocks are ideal before the tree is built. Run 006 gives
+sign-off's figures on the routed layout, worst over both modes and all corners.
+DRC is the detailed router's count.
 
 ==============================  ===========  ================  ========  ========  ========  ========  =======  ==========
 Run                             Cells        Stage reached     WNS ns    TNS ns    Hold ns   Overflow  DRC      Die mm2
@@ -16,11 +17,17 @@ Run                             Cells        Stage reached     WNS ns    TNS ns 
 003, rerun at ed88cd3           100,610      placement         +0.448    0.000     +0.063    not run   not run  7.182
 004_synthesis_constants         51,737 to    synthesis         not run   not run   not run   not run   not run  none
                                 100,471
+005_scan_and_clock_trees        100,610      clock trees       -1.748    -3.719    +0.050    not run   not run  7.182
+006_first_routed_signoff        100,610      GDS, sign-off     -0.477    -0.883    -0.083    0         0        7.182
 ==============================  ===========  ================  ========  ========  ========  ========  =======  ==========
 
 Cells are those of the synthesized netlist. The die area is the L: the square less
 the notch. Run 003 placed 108,117 cells (taps aside) on 46.0% of the L core, and
-its rerun 108,205 cells on 46.1%.
+its rerun 108,205 cells on 46.1%. Run 005's setup misses are three scan inputs
+behind lockup latches, which the flow's constraints time as functional paths and
+the sign-off modes do not. Run 006 routed 119,139 cells (taps and fill aside) on
+47.0% of the L core, with 4.54 m of wire. Its hold figure is at ff in functional
+mode; output hold in shift mode missed by 1.167 ns.
 
 Two more records cover work outside the flow's stages. ``synth_sizing.rst``
 gives the cell counts at each ``ACS_UNITS`` setting and the choice of 32, and
