@@ -41,9 +41,30 @@ The whole back end took 53 minutes from the scan stage to the GDS on 8 threads,
 Sign-off
 --------
 
-Two runs read the same layout: ``--only timing,layout`` (complete) and the
-whole run (see the run table for how far it got). The timing and layout
-groups::
+The whole run (``signoff run signoff/updraft_bgs.toml -j 8``) read the layout
+with the RTL, bench and configuration that it was built from, and took 86
+minutes. A second run, ``--only timing,layout --record``, wrote
+``runs/signoff.csv``. The whole run's verdicts::
+
+    PASS  lock, design, size, equiv, placement, parasitics, corners, grid, lvs,
+          exceptions, constrained, sdc, routing, macros, drc, goals
+    FAIL  structure    paddr[1:0] unread (now listed)
+    FAIL  bench, coverage, mutants   the timeout run, added after this RTL, fails on it
+    FAIL  crossings    82 APB handshake crossings unlisted (now listed), and prdata[31] to scan_out
+    FAIL  rtl          res_phase, 915 of 7,351 registers and 18 SRAM inputs differ or go unmatched
+    FAIL  gatesim      the timeout run on the synthesized netlist, and scan_out on the final one
+    FAIL  record       bench and synthesis figures missing from runs/signoff.csv
+    SIGNOFF FAIL updraft_bgs (not signed off): 16 passed; failed: bench, coverage, mutants,
+          gatesim, rtl, structure, crossings, antenna, power, ir, slack, clocks, electrical, record
+
+DRC found no marker with the kit's deck (density was not checked, and the SRAMs
+are black boxes), and LVS matched every device, pin and net. The ``rtl`` result
+is not explained yet. The same netlist passes ``equiv`` against the synthesized
+netlist, and the gate-level bench passes every run on it but ``timeout``, so the
+cause may lie in how the check pairs registers (273 registers of the RTL have
+no partner) rather than in the logic. It is the first item to look at.
+
+The timing and layout groups in detail::
 
     FAIL  antenna      23 nets break an antenna rule (SRAM inputs on met4)
     PASS  placement, grid, routing, macros, parasitics, corners, exceptions, constrained, sdc
@@ -91,4 +112,17 @@ Own checks on the routed layout
 eight chains of 979 and 980 flops, each reaching its ``scan_out``.
 ``scan_shift.sh`` on ``final.v`` passes all eight chains (7,833 flops).
 ``four_state.sh`` on ``final.v`` fails: 6,514 samples of ``scan_out`` unknown,
-as explained above. The clock report is in the run table.
+as explained above. The clock report (``scripts/clock_report.tcl`` with
+sign-off's parasitics) fails at ss and passes skew at ff::
+
+    ss_100C_1v60  clk_root 5892 pins 3.814 to 5.425 ns, clk_half 4.681 to 5.235, clk_qtr 4.672 to 5.160,
+                  SRAM pins 5.344 to 6.484; 281 of 2,725 root-half and root-quarter pairs over 0.5 ns
+    ff_n40C_1v95  clk_root 1.378 to 1.967 ns, clk_half 1.724 to 1.944, clk_qtr 1.724 to 1.916,
+                  SRAM pins 1.907 to 2.402; 9 pairs over 0.5 ns (worst 0.550)
+
+The placement estimate of run 005 had put every clocked pin within 3.71 to
+4.36 ns at ss. Routed, the spread grew to 1.6 ns in ``clk_root`` at ss but
+stayed at 0.59 ns at ff, which points at wire resistance on long clock routes
+(detours around the SRAMs, and the tree builder's SRAM trees) rather than at
+the buffer levels. The crossing list for the hand-off is
+``build/checks/clock_report/final_ss_100C_1v60/crossings.txt``.

@@ -27,7 +27,8 @@ its rerun 108,205 cells on 46.1%. Run 005's setup misses are three scan inputs
 behind lockup latches, which the flow's constraints time as functional paths and
 the sign-off modes do not. Run 006 routed 119,139 cells (taps and fill aside) on
 47.0% of the L core, with 4.54 m of wire. Its hold figure is at ff in functional
-mode; output hold in shift mode missed by 1.167 ns.
+mode; output hold in shift mode missed by 1.167 ns. Its DRC column is also
+sign-off's: the kit's KLayout deck found no marker, and LVS passed.
 
 Two more records cover work outside the flow's stages. ``synth_sizing.rst``
 gives the cell counts at each ``ACS_UNITS`` setting and the choice of 32, and

@@ -61,12 +61,18 @@ Closed:
 - Scan: eight chains of 979 and 980 flops stitched by location, six lockup
   latches, every chain shifts through the routed netlist (`scripts/scan_shift.sh`).
 - Routing: no overflow, no detailed-routing violation, signals on met1 to met4.
-- Sign-off passes placement, grid, routing, macros, parasitics, corners, sdc,
-  constrained, exceptions, size and equiv on the routed layout.
+- The whole sign-off ran on the routed layout in both modes at every corner
+  (86 minutes): it passes lock, design, size, equiv, placement, grid, routing,
+  macros, parasitics, corners, sdc, constrained, exceptions, goals, drc (the
+  kit's KLayout deck, no marker) and lvs (Magic and Netgen).
 - The floorplan check passes on the routed database (utilization of the L
   core, keep-outs, pin sides, orientation, chains, layers).
 
 Open, each in `signoff/pending` or below:
+- Sign-off's `rtl` check failed on the layout against the RTL it was built
+  from (res_phase, 915 registers and 18 SRAM inputs differ or go unmatched),
+  while `equiv` and the gate-level bench pass on the same netlist. Not yet
+  explained (run 006).
 - Setup at ss misses by 0.477 ns on four SRAM read paths (a typical-only
   SRAM view, so an estimate), and hold by up to 0.083 ns on 20 endpoints.
 - Clock tree: insertion (5.4 ns at ss) and skew (1.6 ns in clk_root at ss) are
