@@ -22,9 +22,9 @@ The plan is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 
 The RTL is complete at full size, passes its bench of eight runs, and is ready
 to freeze (commit 791cb2b). The first full pass reached a routed and streamed
-layout, and the whole sign-off was run on it in both modes at every corner, so
-**the design is not signed off**: the misses are below and in
-`signoff/pending`. That layout was built from the netlist of commit ed88cd3,
+layout, and the whole sign-off was run on it in both modes at every corner.
+**The design is not signed off**: the run ended SIGNOFF FAIL, and every miss is
+below and in `signoff/pending`. That layout was built from the netlist of commit ed88cd3,
 before the last RTL change (a decode cut by the time-out now reports the FIBs
 it decoded). Layout figures come from run 006 (`runs/006_first_routed_signoff.rst`),
 the RTL's from commit 791cb2b.
