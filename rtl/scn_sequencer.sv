@@ -153,7 +153,7 @@ module scn_sequencer
     if (!op_started)
       case (state)
         S_SEARCH:  table_op = OP_READ_FREQ;
-        S_FINISH:  table_op = settle == 4'd0 ? OP_FINISH : OP_NONE;
+        S_FINISH:  if (settle == 4'd0) table_op = OP_FINISH;
         S_ABANDON: table_op = OP_INTERRUPT;
         default:   table_op = OP_NONE;
       endcase
