@@ -66,6 +66,8 @@ if {[info exists ::env(CTS_FROM_TREE)]} {
         -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
         -sink_clustering_enable -sink_clustering_size $leaf_size -sink_clustering_max_diameter $leaf_span \
         -no_insertion_delay -apply_ndr none
+    source [file join [file dirname [info script]] sram_buffers.tcl]
+    buffer_sram_clock_pins
     detailed_placement
     write_db $build/results/4_0_tree_$clock_tree_style.odb
 }

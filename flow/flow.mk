@@ -78,10 +78,10 @@ place: global_place
 
 # Scan chains, clock trees, routing, fill and GDS
 scan: place
-	$(call stage,scan,$(SETUP) flow/scan.tcl $(SDC) $(RESULTS)/3_place.odb,$(OPENROAD) flow/scan.tcl)
+	$(call stage,scan,$(SETUP) flow/scan.tcl flow/sram_buffers.tcl $(SDC) $(RESULTS)/3_place.odb,$(OPENROAD) flow/scan.tcl)
 
 cts: scan
-	$(call stage,cts,$(SETUP) flow/cts.tcl flow/clock_util.tcl flow/fishbone.tcl flow/hold.tcl $(SDC) $(RESULTS)/3_scan.odb,\
+	$(call stage,cts,$(SETUP) flow/cts.tcl flow/clock_util.tcl flow/fishbone.tcl flow/sram_buffers.tcl flow/hold.tcl $(SDC) $(RESULTS)/3_scan.odb,\
 	  $(OPENROAD) flow/cts.tcl && FLOW_CORNERS=ff_n40C_1v95 $(OPENROAD) flow/hold.tcl)
 
 grt: cts

@@ -303,6 +303,10 @@ foreach port {LO HI} {
     repair_tie_fanout -separation 2 $tie_lib/sky130_fd_sc_hd__conb_1/$port
 }
 
+# A buffer beside every SRAM signal pin (flow/sram_buffers.tcl)
+source [file join [file dirname [info script]] sram_buffers.tcl]
+buffer_sram_pins
+
 # Electrical repair of the new nets, then legalization of the new cells
 connect_supplies
 estimate_parasitics -placement
