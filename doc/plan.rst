@@ -316,11 +316,17 @@ is cut into strips of equal width, and each strip gets its own fishbone:
   the strip's median x,
 * on every rib, 100 um apart, one clkbuf_16 rib driver for each side of the
   trunk,
-* leaf buffers along each rib, each clocking at most 20 registers within 100 um.
+* leaf buffers along each rib, each clocking at most 14 registers within 100 um
+  (20 in run 006, whose leaves broke the 150 ps clock-pin slew limit at tt).
 
 Below the feed every register is therefore four buffers deep. The two SRAM
 gates and the ``pclk`` mux get trees from the tree builder, without its latency
-balancing, which would put delay buffers ahead of the gates. The fifteen trees
+balancing, which would put delay buffers ahead of the gates. Each of them drives
+a clkbuf_16 placed beside it, which takes the tree's root wire, and each SRAM
+clock pin gets a clkbuf_4 of its own just outside the macro's halo, so that the
+tree's long wires end on a buffer rather than on the macro's met3 or met4 pin. In
+run 006, without the pin buffers, antenna repair hung 155 diodes on one SRAM
+clock net and the SRAM clocks arrived 1 to 2 ns after the registers at ss. The fifteen trees
 are then balanced by delay cells in front of each, to within about 60 ps of the
 slowest tree's mean arrival at the slow corner.
 
