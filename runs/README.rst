@@ -4,7 +4,7 @@ Runs
 Each flow run that decided something has a record here, with lines from the tool
 reports and a picture of the layout. Up to run 005, timing is the flow's own at
 ss_100C_1v60 with both corners loaded, WNS and TNS over all setup groups, hold at
-ff_n40C_1v95, and clocks are ideal before the tree is built. Run 006 gives
+ff_n40C_1v95, and clocks are ideal before the tree is built. Runs 006 and 007 give
 sign-off's figures on the routed layout, worst over both modes and all corners.
 DRC is the detailed router's count.
 
@@ -19,6 +19,7 @@ Run                             Cells        Stage reached     WNS ns    TNS ns 
                                 100,471
 005_scan_and_clock_trees        100,610      clock trees       -1.748    -3.719    +0.050    not run   not run  7.182
 006_first_routed_signoff        100,610      GDS, sign-off     -0.477    -0.883    -0.083    0         0        7.182
+007_second_layout               98,901       GDS, sign-off     +0.399    0.000     -0.417    0         0        7.182
 ==============================  ===========  ================  ========  ========  ========  ========  =======  ==========
 
 Cells are those of the synthesized netlist. The die area is the L: the square less
@@ -29,6 +30,10 @@ the sign-off modes do not. Run 006 routed 119,139 cells (taps and fill aside) on
 47.0% of the L core, with 4.54 m of wire. Its hold figure is at ff in functional
 mode; output hold in shift mode missed by 1.167 ns. Its DRC column is also
 sign-off's: the kit's KLayout deck found no marker, and LVS passed.
+
+Run 007 routed 115,090 cells on 46.6% of the L core with 4.38 m of wire. Its
+hold figure is sign-off's worst, output hold of ``prdata`` in shift mode; in
+functional mode hold missed by 0.075 ns at most. DRC and LVS were clean.
 
 Two more records cover work outside the flow's stages. ``synth_sizing.rst``
 gives the cell counts at each ``ACS_UNITS`` setting and the choice of 32, and

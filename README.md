@@ -8,11 +8,11 @@ in the next, reads the ensemble ID and grades the link, and streams a record to
 service following. It is one flat block, `updraft_bgs`, in sky130hd with ten
 OpenRAM SRAMs, running at 81.92 MHz with on-block 40.96 and 20.48 MHz clocks.
 
-![routed layout](runs/layout_routed.png)
+![routed layout](runs/layout_007.png)
 
-The routed block of run 006: SRAMs in blue with their orientation, registers in
-red, other cells in grey, and the clock nets below the gates in green, where
-the fishbone trunks and ribs show.
+The routed block of run 007: SRAMs in blue with their orientation, registers in
+red, other cells in grey, and each clock net below the gates drawn as straight
+lines from its driver to its loads, where the fishbone trunks and ribs show.
 
 The plan is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), and the review findings in
@@ -20,30 +20,37 @@ The plan is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 
 ## Status
 
-The RTL is complete at full size, passes its bench of eight runs, and is ready
-to freeze (commit 791cb2b). The first full pass reached a routed and streamed
-layout, and the whole sign-off was run on it in both modes at every corner.
-**The design is not signed off**: the run ended SIGNOFF FAIL, and every miss is
-below and in `signoff/pending`. That layout was built from the netlist of commit ed88cd3,
-before the last RTL change (a decode cut by the time-out now reports the FIBs
-it decoded). Layout figures come from run 006 (`runs/006_first_routed_signoff.rst`),
-the RTL's from commit 791cb2b.
+The RTL is complete at full size and frozen (commit 791cb2b; commit 676ae43
+rewrites one line for Icarus with the same logic). The second full pass, run 007
+(`runs/007_second_layout.rst`), took its netlist through the flow of commit
+191ba0a to a routed and streamed layout, and the whole sign-off ran on it in both
+modes at every corner. **The design is not signed off**: the run ended SIGNOFF
+FAIL with 19 groups passing. Every remaining miss is below and in
+`signoff/pending`. Setup, DRC, LVS, antenna, power, IR drop, crossings and the
+gate-level bench now pass; hold, clock slew and port skew, electrical limits,
+`rtl` and mutants are open. Layout and sign-off figures come from run 007, the
+bench's from commit 676ae43.
+
+Since run 007 the flow has a `grt_hold` stage (hold repaired again on
+global-route parasitics at ss, at ss in shift mode, and at ff). Its layout was
+being routed when these notes were written and has no sign-off yet: `make gds`
+at the current commit builds it, and no figure here comes from it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Transform and demodulation per symbol | 20,160 clk_root cycles | 15,395 (acquisition PRS, largest) | bench `workload`, 791cb2b |
-| Viterbi rate | 4.0 clk_half cycles a bit | 2.016 at `ACS_UNITS` = 32 | bench `workload`, 791cb2b |
-| Setup, routed, every mode and corner | 0 ns | -0.477 ns at ss (4 endpoints, SRAM read port to `p1_rdata`, typical SRAM view) | run 006 |
-| Hold, routed | 0 ns | -0.083 ns (ff, 20 endpoints), output hold in shift -1.167 ns (34 `prdata` ports) | run 006 |
-| Insertion delay from clk_root, routed | 3.5 ns | 5.43 ns at ss, 1.97 ns at ff (own clock report) | run 006 |
-| Skew within a domain, routed | 0.6 ns | clk_root 1.61 ns at ss, 0.59 ns at ff | run 006 |
-| Root-half and root-quarter arrival difference | 0.5 ns | 281 pairs over at ss (worst 1.55 ns), 9 at ff (0.55 ns) | run 006 |
-| Static IR drop per rail | 3% | not measured: the workload failed on the routed netlist (scan_out) | run 006 |
-| Utilization of the L core | 45% at the start | 44.3% at floorplan, 47.0% routed | run 006 |
-| Cell count | about 38,000 (estimate) | 96,622 logic cells after synthesis, 119,139 routed (fill, taps aside) | 791cb2b, run 006 |
-| Outline | L, notch 40% x 35% | 2,890 x 2,890 um, notch 1,156 x 1,012 um | run 006 |
+| Transform and demodulation per symbol | 20,160 clk_root cycles | 15,395 (acquisition PRS, largest) | bench `workload`, 676ae43 |
+| Viterbi rate | 4.0 clk_half cycles a bit | 2.016 at `ACS_UNITS` = 32 | bench `workload`, 676ae43 |
+| Setup, routed, every mode and corner | 0 ns | +0.399 ns | run 007 |
+| Hold, routed | 0 ns | -0.075 ns in functional mode (ss, 1 endpoint); shift mode -0.20 ns (tt, 34 endpoints) and output hold -0.417 ns (34 `prdata` ports) | run 007 |
+| Insertion delay from clk_root, routed | 3.5 ns | 5.36 ns at ss in clk_root, 6.56 ns at the SRAM clock pins; 2.23 ns at ff (own clock report) | run 007 |
+| Skew within a domain, routed | 0.6 ns | clk_root 0.662 ns and clk_half 0.763 ns at ss, 0.258 and 0.302 ns at ff | run 007 |
+| Root-half and root-quarter arrival difference | 0.5 ns | 56 of 2,739 pairs over at ss (worst 0.892 ns, all into the survivor SRAMs), none at ff | run 007 |
+| Static IR drop per rail | 3% | 0.54% VPWR, 0.50% VGND (workload, 85.0 mW at tt) | run 007 |
+| Utilization of the L core | 45% at the start | 44.1% at floorplan, 46.6% routed | run 007 |
+| Cell count | about 38,000 (estimate) | 95,404 logic cells after synthesis, 115,090 placed after routing | 676ae43, run 007 |
+| Outline | L, notch 40% x 35% | 2,890 x 2,890 um, notch 1,156 x 1,012 um | run 007 |
 | Coverage | 90% lines and branches | 98.8% lines, 98.0% branches | 791cb2b |
-| Mutants | 26 of 30, 14 of 20 in control | 17 of 30, 18 of 20 | 791cb2b |
+| Mutants | 26 of 30, 14 of 20 in control | 17 of 30, 18 of 20 | 791cb2b, run 007 |
 
 ### Freeze figures (commit 791cb2b)
 
@@ -54,43 +61,54 @@ the RTL's from commit 791cb2b.
 | Outline at 45% of the L core | W = H = 2,864 um, bounding box 8,203,233 um2 |
 | Outline used | 2,890 x 2,890 um (8,352,100 um2), set by the north leg's two rows of 2 KB banks |
 
-Closed:
+From commit bf89e50 the netlist stage drops logic that fed only unread module
+outputs (322 port-0 read registers of SRAM wrappers whose port 0 is only
+written). The netlist of run 007 has 578,828 um2 of cells (98,901 cells, 95,404
+logic, 7,511 registers), for which 45% of the L core gives W = H = 2,859 um; the
+macro plan's 2,890 um still decides.
+
+Closed (run 007 unless stated):
 - The bench passes all eight runs on the RTL, coverage is 98.8% of lines and
   98.0% of branches with nothing excluded, and 18 of 20 control mutants are
-  caught (`signoff run --only lock,design,bench,coverage,mutants` at 791cb2b).
-- Scan: eight chains of 979 and 980 flops stitched by location, six lockup
-  latches, every chain shifts through the routed netlist (`scripts/scan_shift.sh`).
-- Routing: no overflow, no detailed-routing violation, signals on met1 to met4.
-- The whole sign-off ran on the routed layout in both modes at every corner
-  (86 minutes): it passes lock, design, size, equiv, placement, grid, routing,
-  macros, parasitics, corners, sdc, constrained, exceptions, goals, drc (the
-  kit's KLayout deck, no marker) and lvs (Magic and Netgen).
-- The floorplan check passes on the routed database (utilization of the L
-  core, keep-outs, pin sides, orientation, chains, layers).
+  caught (791cb2b).
+- Scan: eight chains of 938 and 939 flops stitched by location, seven lockup
+  latches; every chain shifts through the routed netlist (`scripts/scan_shift.sh`),
+  and no control output is unknown after reset on it (`scripts/four_state.sh`).
+- Routing: no overflow, no detailed-routing violation, no antenna violation,
+  signals on met1 to met4.
+- Sign-off passes 19 groups: lock, design, size, structure, bench, coverage,
+  equiv, grid, placement, parasitics, corners, lvs, constrained, exceptions, sdc,
+  macros, drc, routing and goals. Antenna, crossings, power, ir, gatesim and
+  record passed every item and failed only on their pending rows from run 006,
+  which are now removed.
+- Setup at every mode and corner; power 85.0 mW at tt on the workload; static
+  drop 0.54%.
+- The floorplan check passes on the routed database.
 
 Open, each in `signoff/pending` or below:
-- Sign-off's `rtl` check failed on the layout against the RTL it was built
-  from (res_phase, 915 registers and 18 SRAM inputs differ or go unmatched),
-  while `equiv` and the gate-level bench pass on the same netlist. Not yet
-  explained (run 006).
-- Setup at ss misses by 0.477 ns on four SRAM read paths (a typical-only
-  SRAM view, so an estimate), and hold by up to 0.083 ns on 20 endpoints.
-- Clock tree: insertion (5.4 ns at ss) and skew (1.6 ns in clk_root at ss) are
-  over the plan's 3.5 and 0.6 ns. The placement estimate had given 4.4 and
-  0.65 ns. Clock-pin slew reaches 184 ps at tt against 150 ps.
-- 23 nets into SRAM inputs still break the antenna rule after three rounds of
-  repair, and 1,628 pins break the slew limit on shared tie nets.
-- Power and IR drop were not measured: `scan_out` followed each chain's last
-  flop in functional mode, which the interface forbids and the workload checks.
-- The four-state check fails on the routed netlist for the same reason.
-- The fixes for most of these are in the flow (run 006 lists them) and need a
-  second layout, from the RTL of 791cb2b.
+- Hold: -0.075 ns at most in functional mode, -0.20 ns in shift mode, and output
+  hold of -0.417 ns on the 34 `prdata` ports in shift mode. The routed half,
+  quarter and pclk trees reach some registers later (or, for pclk, earlier) than
+  the placement estimate that the hold repair used. The `grt_hold` stage is the
+  fix under test.
+- Clocks: the pclk tree's leaf slew is 355 ps at tt (limit 150) and its
+  registers sit 1.75 ns before the mean scan_clk arrival (limit 1.5). Own
+  targets: insertion 5.4 to 6.6 ns at ss against 3.5, skew 0.66 and 0.76 ns
+  against 0.6; the SRAM trees end up about 1 ns later than on the estimate.
+- Electrical: 741 pins over the slew limit at ss on u_arb nets where a nand4_1
+  drives 43 loads, which repair_design leaves alone (cause not found); the
+  clkbuf_16 at the SRAM gate drives 1,893 fF; `scan_clk` and `scan_out` have no
+  port buffer.
+- Sign-off's `rtl` check: res_phase, 928 registers and 22 SRAM inputs differ or
+  go unpaired, while `equiv` and the gate-level bench pass. Not explained.
+- A timing ECO on the routed database does not work yet: the detailed router
+  cannot read back its own wires at off-grid pins (DRT-1010).
 - Mutants: 17 of 30 over all modules against a bar of 26 (`runs/mutants.rst`).
 - The design is 2.5 times its planned cell count at every `ACS_UNITS` setting
   (`runs/synth_sizing.rst`).
 - Known weakness of the design: the null detector loses nulls below about
   12 dB SNR while the decoder works from about 6 dB.
-- The bench takes about 123 s for its eight runs, over the 40 s aim, because a
+- The bench takes about 90 s for its eight runs, over the 40 s aim, because a
   full visit takes 1.4 million clk_root cycles and Verilator runs the design at
   about 100,000 cycles a second.
 
