@@ -4,7 +4,7 @@ Runs
 Each flow run that decided something has a record here, with lines from the tool
 reports and a picture of the layout. Up to run 005, timing is the flow's own at
 ss_100C_1v60 with both corners loaded, WNS and TNS over all setup groups, hold at
-ff_n40C_1v95, and clocks are ideal before the tree is built. Runs 006 and 007 give
+ff_n40C_1v95, and clocks are ideal before the tree is built. Runs 006 to 008 give
 sign-off's figures on the routed layout, worst over both modes and all corners.
 DRC is the detailed router's count.
 
@@ -20,6 +20,7 @@ Run                             Cells        Stage reached     WNS ns    TNS ns 
 005_scan_and_clock_trees        100,610      clock trees       -1.748    -3.719    +0.050    not run   not run  7.182
 006_first_routed_signoff        100,610      GDS, sign-off     -0.477    -0.883    -0.083    0         0        7.182
 007_second_layout               98,901       GDS, sign-off     +0.399    0.000     -0.417    0         0        7.182
+008_hold_on_global_routes       98,901       GDS, sign-off     +0.361    0.000     -0.253    0         0        7.182
 ==============================  ===========  ================  ========  ========  ========  ========  =======  ==========
 
 Cells are those of the synthesized netlist. The die area is the L: the square less
@@ -34,6 +35,10 @@ sign-off's: the kit's KLayout deck found no marker, and LVS passed.
 Run 007 routed 115,090 cells on 46.6% of the L core with 4.38 m of wire. Its
 hold figure is sign-off's worst, output hold of ``prdata`` in shift mode; in
 functional mode hold missed by 0.075 ns at most. DRC and LVS were clean.
+
+Run 008 is run 007 with hold repaired again on global routes before detailed
+routing: 116,180 cells on 46.7% of the L core, 4.38 m of wire. Its hold figure is
+output hold of six ``prdata`` ports in shift mode; functional hold is met.
 
 Two more records cover work outside the flow's stages. ``synth_sizing.rst``
 gives the cell counts at each ``ACS_UNITS`` setting and the choice of 32, and

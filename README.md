@@ -8,9 +8,9 @@ in the next, reads the ensemble ID and grades the link, and streams a record to
 service following. It is one flat block, `updraft_bgs`, in sky130hd with ten
 OpenRAM SRAMs, running at 81.92 MHz with on-block 40.96 and 20.48 MHz clocks.
 
-![routed layout](runs/layout_007.png)
+![routed layout](runs/layout_008.png)
 
-The routed block of run 007: SRAMs in blue with their orientation, registers in
+The routed block of run 008: SRAMs in blue with their orientation, registers in
 red, other cells in grey, and each clock net below the gates drawn as straight
 lines from its driver to its loads, where the fishbone trunks and ribs show.
 
@@ -21,36 +21,33 @@ The plan is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 ## Status
 
 The RTL is complete at full size and frozen (commit 791cb2b; commit 676ae43
-rewrites one line for Icarus with the same logic). The second full pass, run 007
-(`runs/007_second_layout.rst`), took its netlist through the flow of commit
-191ba0a to a routed and streamed layout, and the whole sign-off ran on it in both
-modes at every corner. **The design is not signed off**: the run ended SIGNOFF
-FAIL with 19 groups passing. Every remaining miss is below and in
-`signoff/pending`. Setup, DRC, LVS, antenna, power, IR drop, crossings and the
-gate-level bench now pass; hold, clock slew and port skew, electrical limits,
-`rtl` and mutants are open. Layout and sign-off figures come from run 007, the
-bench's from commit 676ae43.
-
-Since run 007 the flow has a `grt_hold` stage (hold repaired again on
-global-route parasitics at ss, at ss in shift mode, and at ff). Its layout was
-being routed when these notes were written and has no sign-off yet: `make gds`
-at the current commit builds it, and no figure here comes from it.
+rewrites one line for Icarus with the same logic). Run 008
+(`runs/008_hold_on_global_routes.rst`) is the current layout: the netlist of
+676ae43 through the flow of commit 3e3d64f, routed and streamed, with the whole
+sign-off run on it in both modes at every corner. **The design is not signed
+off**: the run ended SIGNOFF OPEN, with 24 groups passing and every failure on the pending list. Every remaining miss is below and in `signoff/pending`.
+Setup and functional hold pass at every corner, as do DRC, LVS, antenna, power,
+IR drop, crossings and the gate-level bench; open are output hold on six `prdata`
+ports in shift mode, the pclk tree's slew and port skew, electrical limits,
+`rtl` and mutants. Run 007 (`runs/007_second_layout.rst`) is the same layout up
+to global routing without the `grt_hold` stage. Layout and sign-off figures come
+from run 008 unless the table says otherwise, the bench's from commit 676ae43.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Transform and demodulation per symbol | 20,160 clk_root cycles | 15,395 (acquisition PRS, largest) | bench `workload`, 676ae43 |
 | Viterbi rate | 4.0 clk_half cycles a bit | 2.016 at `ACS_UNITS` = 32 | bench `workload`, 676ae43 |
-| Setup, routed, every mode and corner | 0 ns | +0.399 ns | run 007 |
-| Hold, routed | 0 ns | -0.075 ns in functional mode (ss, 1 endpoint); shift mode -0.20 ns (tt, 34 endpoints) and output hold -0.417 ns (34 `prdata` ports) | run 007 |
-| Insertion delay from clk_root, routed | 3.5 ns | 5.36 ns at ss in clk_root, 6.56 ns at the SRAM clock pins; 2.23 ns at ff (own clock report) | run 007 |
-| Skew within a domain, routed | 0.6 ns | clk_root 0.662 ns and clk_half 0.763 ns at ss, 0.258 and 0.302 ns at ff | run 007 |
-| Root-half and root-quarter arrival difference | 0.5 ns | 56 of 2,739 pairs over at ss (worst 0.892 ns, all into the survivor SRAMs), none at ff | run 007 |
-| Static IR drop per rail | 3% | 0.54% VPWR, 0.50% VGND (workload, 85.0 mW at tt) | run 007 |
-| Utilization of the L core | 45% at the start | 44.1% at floorplan, 46.6% routed | run 007 |
-| Cell count | about 38,000 (estimate) | 95,404 logic cells after synthesis, 115,090 placed after routing | 676ae43, run 007 |
-| Outline | L, notch 40% x 35% | 2,890 x 2,890 um, notch 1,156 x 1,012 um | run 007 |
+| Setup, routed, every mode and corner | 0 ns | +0.361 ns | run 008 |
+| Hold, routed | 0 ns | functional mode met at every corner; shift mode -0.00009 ns (ff, 1 endpoint) and output hold -0.253 ns (tt, 6 `prdata` ports) | run 008 |
+| Insertion delay from clk_root, routed | 3.5 ns | 5.46 ns at ss in clk_root, 6.42 ns at the SRAM clock pins; 2.17 ns at ff (own clock report) | run 008 |
+| Skew within a domain, routed | 0.6 ns | clk_root 0.966 ns, clk_half 0.390 ns at ss; 0.353 and 0.145 ns at ff | run 008 |
+| Root-half and root-quarter arrival difference | 0.5 ns | 490 pairs over at ss (worst 1.273 ns), none at ff | run 008 |
+| Static IR drop per rail | 3% | 0.54% VPWR, 0.50% VGND (workload, 85.0 mW at tt) | run 008 |
+| Utilization of the L core | 45% at the start | 44.1% at floorplan, 46.7% routed | run 008 |
+| Cell count | about 38,000 (estimate) | 95,404 logic cells after synthesis, 116,180 placed after routing | 676ae43, run 008 |
+| Outline | L, notch 40% x 35% | 2,890 x 2,890 um, notch 1,156 x 1,012 um | run 008 |
 | Coverage | 90% lines and branches | 98.8% lines, 98.0% branches | 791cb2b |
-| Mutants | 26 of 30, 14 of 20 in control | 17 of 30, 18 of 20 | 791cb2b, run 007 |
+| Mutants | 26 of 30, 14 of 20 in control | 17 of 30, 18 of 20 | run 008 |
 
 ### Freeze figures (commit 791cb2b)
 
@@ -67,7 +64,7 @@ written). The netlist of run 007 has 578,828 um2 of cells (98,901 cells, 95,404
 logic, 7,511 registers), for which 45% of the L core gives W = H = 2,859 um; the
 macro plan's 2,890 um still decides.
 
-Closed (run 007 unless stated):
+Closed (run 008 unless stated):
 - The bench passes all eight runs on the RTL, coverage is 98.8% of lines and
   98.0% of branches with nothing excluded, and 18 of 20 control mutants are
   caught (791cb2b).
@@ -76,31 +73,24 @@ Closed (run 007 unless stated):
   and no control output is unknown after reset on it (`scripts/four_state.sh`).
 - Routing: no overflow, no detailed-routing violation, no antenna violation,
   signals on met1 to met4.
-- Sign-off passes 19 groups: lock, design, size, structure, bench, coverage,
-  equiv, grid, placement, parasitics, corners, lvs, constrained, exceptions, sdc,
-  macros, drc, routing and goals. Antenna, crossings, power, ir, gatesim and
-  record passed every item and failed only on their pending rows from run 006,
-  which are now removed.
-- Setup at every mode and corner; power 85.0 mW at tt on the workload; static
-  drop 0.54%.
-- The floorplan check passes on the routed database.
+- Sign-off passes 24 groups: lock, design, size, structure, bench, coverage, equiv, crossings, antenna, placement, grid, lvs, power, parasitics, corners, constrained, exceptions, sdc, routing, macros, gatesim, ir, drc and goals.
+- Setup and functional hold at every corner; power 85.0 mW at tt on the
+  workload.
+- The floorplan check passes on the routed database (46.7% of the L core).
 
 Open, each in `signoff/pending` or below:
-- Hold: -0.075 ns at most in functional mode, -0.20 ns in shift mode, and output
-  hold of -0.417 ns on the 34 `prdata` ports in shift mode. The routed half,
-  quarter and pclk trees reach some registers later (or, for pclk, earlier) than
-  the placement estimate that the hold repair used. The `grt_hold` stage is the
-  fix under test.
-- Clocks: the pclk tree's leaf slew is 355 ps at tt (limit 150) and its
+- Output hold in shift mode on six `prdata` ports (-0.253 ns at tt), and one
+  shift-mode input hold endpoint at -0.00009 ns. The pclk tree reaches the
+  `prdata` registers about 1.3 ns earlier routed than on the placement estimate
+  that balanced it.
+- Clocks: the pclk tree's leaf slew is 349 ps at tt (limit 150) and its
   registers sit 1.75 ns before the mean scan_clk arrival (limit 1.5). Own
-  targets: insertion 5.4 to 6.6 ns at ss against 3.5, skew 0.66 and 0.76 ns
-  against 0.6; the SRAM trees end up about 1 ns later than on the estimate.
-- Electrical: 741 pins over the slew limit at ss on u_arb nets where a nand4_1
-  drives 43 loads, which repair_design leaves alone (cause not found); the
-  clkbuf_16 at the SRAM gate drives 1,893 fF; `scan_clk` and `scan_out` have no
-  port buffer.
-- Sign-off's `rtl` check: res_phase, 928 registers and 22 SRAM inputs differ or
-  go unpaired, while `equiv` and the gate-level bench pass. Not explained.
+  targets: insertion 5.3 to 6.4 ns at ss against 3.5, clk_root skew 0.97 ns against 0.6, 490 root-half pairs over 0.5 ns; the clock routes, and with them this skew, changed between runs 007 and 008 on the same trees.
+- Electrical: 962 pins over the slew limit at ss. The worst lie on nets that
+  are constant in every mode (a tie cell behind a module boundary that
+  hierarchical synthesis kept), which repair skips; the clkbuf_16 at the SRAM
+  gate drives 2,027 fF; `scan_clk` and `scan_out` have no port buffer.
+- Sign-off's `rtl` check: res_phase, 928 registers and 22 SRAM inputs differ or go unpaired, while `equiv` and the gate-level bench pass. Not explained.
 - A timing ECO on the routed database does not work yet: the detailed router
   cannot read back its own wires at off-grid pins (DRT-1010).
 - Mutants: 17 of 30 over all modules against a bar of 26 (`runs/mutants.rst`).
