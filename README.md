@@ -132,7 +132,7 @@ the sign-off command, which judges the design and is configured in
 |---|---|
 | `make ci` | the test command of CI (`bash .ci/run` calls it): the model's self-check, `signoff run --only lock,design,bench,mutants`, the flow through placement, `signoff run --early` on the placed database, and the project's own checks with their bad cases |
 | `make flow` | synthesis, floorplan, power grid and placement into `build/flow` |
-| `make gds` | the back end after placement: scan, clock trees and hold, global and detailed routing, fill, and the GDS |
+| `make gds` | the back end after placement: scan, clock trees and hold, global routing, hold again on global routes, detailed routing, fill, and the GDS |
 | `make signoff` | everything from a clean checkout to the GDS, then `signoff run signoff/updraft_bgs.toml` and the own checks on the routed layout (`make final_checks`) |
 | `make check` | the project's own checks and their bad cases |
 | `python3 model/test_model.py` | the reference model's self-check |
