@@ -39,6 +39,7 @@ step four_state make check_four_state
 step four_state_bad make check_four_state_bad
 step clock_report_bad make check_clock_report_bad
 step scan_shift_bad make check_scan_shift_bad
+step eco_bad make check_eco_bad
 
 echo "== signoff_function"
 if wait "$function_job"; then

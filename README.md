@@ -112,8 +112,6 @@ Open, each in `signoff/pending` or below:
 - Sign-off's `rtl` check fails on registers that synthesis merged and memory
   words that it widened; this is a fault of the check (a `tool:` row), and
   `equiv` and the gate-level bench stand in.
-- The ECO route guard's bad case (`make check_eco_bad`, on the ORFS design
-  gcd) is not yet a step of `scripts/ci.sh`; it takes about 7 minutes.
 - Mutants: 24 of 30 against 26; the six survivors are equivalent or
   unreachable at the ports (`runs/mutants.rst`).
 - The design is 2.5 times its planned cell count at every `ACS_UNITS` setting
@@ -150,7 +148,7 @@ the sign-off command, which judges the design and is configured in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI (`bash .ci/run` calls it): the model's self-check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the project's own checks with their bad cases. It took 40 minutes with mutants and without coverage at the last landing; coverage adds about 3 minutes |
+| `make ci` | the test command of CI (`bash .ci/run` calls it): the model's self-check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the project's own checks with their bad cases. It took 40 minutes with mutants and without coverage at an earlier landing; coverage adds about 3 minutes and the ECO route guard's bad case (`make check_eco_bad`, on the ORFS design gcd) about 7 |
 | `make flow` | synthesis, floorplan, power grid and placement into `build/flow` |
 | `make gds` | the back end after placement: scan, clock network and hold, global routing with repair and hold, detailed routing, the timing ECO on the routed database, fill, and the GDS |
 | `make eco` | the flow up to the timing ECO on the routed database (`flow/eco.mk`), which `make gds` also runs |
