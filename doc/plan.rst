@@ -100,9 +100,11 @@ point with its own filter and detector thresholds; against it the bench judges
 the decoded results, and the offsets within rounding. ``model/fixed.py``
 follows the block's arithmetic word by word, by the rules of the table below,
 from the decimator to the link-quality division. The bench's ``fixed_point``
-run holds the QUALITY words of two generated cases to its exact values, and the
+run holds the QUALITY words of three generated cases to its exact values, and the
 ``workload`` and ``timeout`` runs hold the first visit after reset to its exact
-offset.
+offset. One of the three, ``search_tie``, has two integer shifts scoring within
+two of each other, so it also holds the search to the narrow operand's
+saturation value.
 
 ==========================  ===========================================================================
 Step                        Rule

@@ -293,12 +293,26 @@ def ofdm_symbol(spectrum):
     return np.concatenate([useful[-GUARD:], useful])
 
 
-def frame_spectra(fibs, rng, random_prs=False, boost=()):
+def moved_prs(split, gains=()):
+    # PRS whose phase pattern moves up by one carrier from carrier `split` on; a gain
+    # (carrier, factor, degrees) scales and turns one carrier
+    carriers = active_carriers()
+    pattern = dict(zip(carriers.tolist(), prs_phase_index().tolist()))
+    spectrum = np.zeros(FFT_SIZE, dtype=complex)
+    for carrier in carriers.tolist():
+        source = carrier - 1 if carrier >= split and carrier - 1 in pattern else carrier
+        spectrum[carrier % FFT_SIZE] = 1j ** pattern[source]
+    for carrier, factor, degrees in gains:
+        spectrum[carrier % FFT_SIZE] *= factor * np.exp(1j * np.radians(degrees))
+    return spectrum
+
+
+def frame_spectra(fibs, rng, random_prs=False, boost=(), prs=None):
     # one spectrum per symbol, PRS first; bins hold z(l, k) at k mod 2048. A boost
-    # (carrier, gain) raises one carrier in every symbol.
+    # (carrier, gain) raises one carrier in every symbol, and `prs` replaces the PRS.
     interleaver = frequency_interleaver() % FFT_SIZE
     active = active_carriers() % FFT_SIZE
-    spectrum = prs_spectrum()
+    spectrum = prs_spectrum() if prs is None else prs.copy()
     if random_prs:
         spectrum[active] = 1j ** rng.integers(0, 4, CARRIERS)
     if boost:
@@ -316,9 +330,9 @@ def frame_spectra(fibs, rng, random_prs=False, boost=()):
     return spectra
 
 
-def test_frame(fibs, rng, random_prs=False, boost=()):
+def test_frame(fibs, rng, random_prs=False, boost=(), prs=None):
     # one shortened frame at 2.048 Msps, starting with the null symbol
-    symbols = [ofdm_symbol(s) for s in frame_spectra(fibs, rng, random_prs, boost)]
+    symbols = [ofdm_symbol(s) for s in frame_spectra(fibs, rng, random_prs, boost, prs)]
     return np.concatenate([np.zeros(NULL, dtype=complex)] + symbols)
 
 

@@ -240,12 +240,16 @@ def quadrant(re, im):
     return np.where(np.abs(re) >= np.abs(im), np.where(re < 0, 2, 0), np.where(im < 0, 3, 1))
 
 
-def integer_search(spectrum_re, spectrum_im):
-    # differential products of adjacent bins against the PRS, shifts -4..+4
+def integer_search(spectrum_re, spectrum_im, odd_ceiling=127):
+    # differential products of adjacent bins against the PRS, shifts -4..+4. An odd
+    # carrier's narrow imaginary part that overflows upward reads as odd_ceiling, so that
+    # search_tie can be shown to depend on that value.
     wide_re = saturate(spectrum_re >> 4, 2047, -2048)
     wide_im = saturate(spectrum_im >> 4, 2047, -2048)
     narrow_re = saturate(spectrum_re >> 7, 127, -127)
     narrow_im = saturate(spectrum_im >> 7, 127, -127)
+    odd = np.arange(POINTS) % 2 == 1
+    narrow_im = np.where(odd & (spectrum_im >> 7 > 127), odd_ceiling, narrow_im)
     carriers = np.arange(-772, 774)
     k = carriers % POINTS
     previous = (carriers - 1) % POINTS
@@ -300,6 +304,7 @@ class Visit:
     epsilon: int = 0
     fft_halvings: int = 0
     shift: int = 0
+    search_bins: tuple = None
     scores: list = field(default_factory=list)
     peak_index: int = 0
     peak_magnitude: int = 0
@@ -377,6 +382,7 @@ def acquire(re, im, flag, visit, cordic_start=0):
 
     rotated = derotate(prs_re, prs_im, visit.epsilon)
     spectrum = bins(*transform(*rotated, visit.fft_halvings, overflows=visit.overflows))
+    visit.search_bins = spectrum
     visit.shift, visit.scores = integer_search(*spectrum)
 
     k = np.arange(POINTS)

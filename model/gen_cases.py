@@ -33,6 +33,8 @@ class Case:
     boost: tuple = ()
     noise_symbols: tuple = ()
     after: str = ""
+    split: int = None
+    gains: tuple = ()
 
 
 CASES = [
@@ -65,6 +67,19 @@ CASES = [
          "fractional offset comes out at -3/65,536 carrier, two units above the step where "
          "the NCO word rounds to -1.",
          noise_symbols=(2, 3, 4), after="strong_carrier"),
+    Case("search_tie", "dab", 0, float("inf"), 2400, 181, 0x7A3C, 1600, "Updraft Test H",
+         "No noise and no offset. From carrier 8 up the PRS phase pattern sits one carrier "
+         "higher, so the integer search scores shifts 0 and 1 within two of each other. Carriers "
+         "-51, -35, -27 and -11 are raised about nine times, so that both parts of their bins "
+         "overflow the narrow search operand, and the product of the carrier after each lies "
+         "within half a degree of a quadrant boundary. Read as 125 instead of 127, the "
+         "imaginary overflow turns those products across, and the search picks shift 1. "
+         "Played first after a core reset.",
+         split=8,
+         gains=((-52, 1.0, -22.5), (-51, 8.954, -67.06), (-50, 1.0, -22.05),
+                (-36, 1.0, -22.5), (-35, 8.956, -63.12), (-34, 1.0, -17.93),
+                (-28, 1.0, 22.5), (-27, 8.96, 33.51), (-26, 1.0, -10.96),
+                (-12, 1.0, 22.5), (-11, 8.962, 39.55), (-10, 1.0, -4.87))),
     Case("noise_only", "noise", 0, 0, 0, 105,
          summary="Complex Gaussian noise at the level of the DAB cases, no signal. "
                  "No null is found, so the visit must time out."),
@@ -87,7 +102,8 @@ def build(case):
     frame = None
     if case.kind == "dab":
         fibs = dab.frame_fibs(case.eid, case.cif_count, case.label, services(case))
-        frame = dab.test_frame(fibs, rng, boost=case.boost)
+        prs = None if case.split is None else dab.moved_prs(case.split, case.gains)
+        frame = dab.test_frame(fibs, rng, boost=case.boost, prs=prs)
         if case.paths:
             frame = sum(gain * np.roll(frame, delay) for delay, gain in case.paths)
     elif case.kind == "random":
@@ -145,6 +161,10 @@ def describe(case):
              f"file starts {case.start} samples (4.096 Msps) into the null, seed {case.seed}"]
     if case.boost:
         lines.append(f"carrier {case.boost[0]} raised by a factor {case.boost[1]:g}")
+    if case.split is not None:
+        lines.append(f"PRS pattern moved up one carrier from carrier {case.split}")
+        lines.append("carriers scaled and turned (carrier, factor, degrees): "
+                     + ", ".join(f"({carrier}, {factor:g}, {degrees:g})" for carrier, factor, degrees in case.gains))
     if case.after:
         lines.append(f"exact QUALITY words for a visit that follows one to {case.after}")
     if case.paths:
@@ -172,18 +192,20 @@ def write(case, root):
         (folder / name).write_text(text)
 
 
-# The exact link quality must be seen to fail, so these copies are one unit off
+# The exact checks must be seen to fail, so these copies are off: the link quality by
+# one unit, and the offset of search_tie by one carrier, the shift that the search must not pick
 BAD_FOLDER = "fixed_point_bad"
-BAD_CASES = ("strong_carrier", "fic_noise")
+BAD_CASES = {"strong_carrier": ((104, 1), (105, 1)), "fic_noise": ((104, 1), (105, 1)),
+             "search_tie": ((102, 256), (103, 256))}
 
 
 def write_bad(root):
-    for name in BAD_CASES:
+    for name, changes in BAD_CASES.items():
         folder = root / BAD_FOLDER / name
         folder.mkdir(parents=True, exist_ok=True)
         words = (root / name / "expect.hex").read_text().split()
-        for index in (104, 105):
-            words[index] = f"{int(words[index], 16) + 1:08x}"
+        for index, step in changes:
+            words[index] = f"{int(words[index], 16) + step:08x}"
         (folder / "expect.hex").write_text("".join(word + "\n" for word in words))
         samples = folder / "samples.hex"
         if not samples.is_symlink():
@@ -223,7 +245,10 @@ carrier offset. Complex white Gaussian noise is added at the case's SNR,
 measured over the occupied 1.536 MHz, on every symbol or only on those the case
 names. The signal is scaled to an rms of 256 (1/8 of full scale) before rounding
 and saturation to 12 bits. A case may raise one carrier in every symbol, PRS
-included, so that its bin is far above the others.
+included, so that its bin is far above the others. A case may also replace the
+PRS by one whose phase pattern moves up one carrier from a given carrier, with
+single carriers scaled and turned. The FIC symbols follow that PRS
+differentially, so they decode as usual.
 
 All 12 FIBs of a frame are distinct. FIB 0 carries FIG 0/0 (EId and CIF count) and
 FIG 0/1, the others carry FIG 0/1, FIG 0/2, FIG 1/0 and FIG 1/1. Unused bytes are an
@@ -282,9 +307,11 @@ from the steady samples of the case that ``case.txt`` names. The fixed-point mod
 (``model/fixed.py``) follows the block's arithmetic from the decimator to the
 link-quality division, so the bench compares these words for equality.
 
-``fixed_point_bad`` holds the two cases of the bench's ``fixed_point`` run with
-their link-quality words one unit off and the same samples. The bench run
-``+test=fixed_point +cases=tests/cases/fixed_point_bad/`` must fail on it.
+``fixed_point_bad`` holds the three cases of the bench's ``fixed_point`` run with
+the same samples. The link-quality words of ``strong_carrier`` and ``fic_noise``
+are one unit off, and the offset words of ``search_tie`` one carrier (256) off.
+The bench run ``+test=fixed_point +cases=tests/cases/fixed_point_bad/`` must fail
+on it.
 
 Cases
 -----

@@ -98,6 +98,20 @@ def test_fic_threshold():
         assert flipped != fibs, f"phase {phase}: all FIBs decoded with the metric bit off"
 
 
+def test_search_tie():
+    # search_tie keeps shift 0, and loses it when an odd carrier's overflow reads 125
+    case = next(case for case in gen_cases.CASES if case.name == "search_tie")
+    folder = gen_cases.CASES_DIR / case.name
+    i, q = rx.read_samples(folder / "samples.hex")
+    start = fixed.bench_start(i.size, case.start)
+    for phase in (0, 1):
+        visit = fixed.visit(i, q, start, phase, frames=2)
+        shift, scores = fixed.integer_search(*visit.search_bins)
+        changed, changed_scores = fixed.integer_search(*visit.search_bins, odd_ceiling=125)
+        assert shift == 0, f"phase {phase}: shift {shift}, scores {scores}"
+        assert changed != 0, f"phase {phase}: shift 0 also with 125, scores {changed_scores}"
+
+
 def test_cases_decode():
     for case in gen_cases.CASES:
         folder = gen_cases.CASES_DIR / case.name
@@ -122,7 +136,7 @@ def test_cases_reproducible():
 
 
 TESTS = [test_constants, test_crc_catches_flip, test_viterbi_soft_errors, test_fixed_chain,
-         test_fic_threshold, test_cases_decode, test_cases_reproducible]
+         test_fic_threshold, test_search_tie, test_cases_decode, test_cases_reproducible]
 
 
 def main():

@@ -191,3 +191,124 @@ phases are accepted, but ``fic_noise`` was tuned so that mutants 0 and 25 show i
 both), and that the strong carrier's steady signal is what the null detector saw
 before ``fic_noise``, which the model tried at six switch points with the same
 result.
+
+Fifth round
+-----------
+
+This round answers mutants 16 and 4. Mutant 16 is now caught by a new case,
+and mutant 4 is shown to be out of reach of any check that the interface
+supports.
+
+Mutant 16 is not quite what the fourth round described. In the draw's netlist
+the inverted bit belongs to the 127 that ``saturate_8`` returns for a positive
+overflow, in the narrow imaginary operand of the search lane whose earlier
+neighbour is an odd carrier (``mul_b_im[0]``, loaded from ``previous_upper``).
+The tool's note points at the negative test on line 144, but the mutated mux is
+the one selected by ``value > 127``. An odd carrier whose bin has an imaginary
+part of 16,384 or more therefore enters the search as 125 instead of 127. DAB
+bins sit near 3,300 in magnitude, and the winning shift leads by about 1,440, so
+no earlier case could show it.
+
+The new case ``search_tie`` is built so that the search's choice turns on that
+value. From carrier 8 up its PRS phase pattern sits one carrier higher, so
+shift 0 matches the lower half of the band and shift 1 the upper half. Carriers
+-51, -35, -27 and -11 are raised about nine times, to 45 or 135 degrees, so that
+both parts of their bins overflow the narrow operand. The carrier after each is
+turned until its product with the raised one lies just on shift 0's side of a
+quadrant boundary, within the 0.45 degree that 125 instead of 127 turns it.
+``fixed.integer_search`` gained an ``odd_ceiling`` argument for this, and
+``model/test_model.py`` checks both outcomes. The scores are:
+
+================  ======================  ======================
+Decimator phase   shift 0 and 1, block    shift 0 and 1, with 125
+================  ======================  ======================
+first sample      791, 789 (picks 0)      789, 791 (picks 1)
+second sample     790, 789 (picks 0)      788, 791 (picks 1)
+================  ======================  ======================
+
+These products turn by several degrees for every sample that the acquisition
+null moves, and the null moves with the detector's history. Played after
+``fic_noise`` the model put it one to four samples later, where 125 changes
+nothing. The ``fixed_point`` run therefore silences the tuner and resets the
+core after its two visits, and then visits ``search_tie`` from zero history,
+as the model assumes. The block matched the model exactly, offset 0 and link
+quality 2,785 (first decimator phase). With mutant 16 alone on the draw's
+netlist the run ends::
+
+    BENCH FAIL search_tie: status 4 (expected 1)
+    BENCH FAIL search_tie: 0 FIBs (expected 12)
+    BENCH FAIL search_tie: carrier offset 256/256 carrier, model 0 or 0
+    BENCH FAIL search_tie: link quality 2467, model 2785 or 2701 (offset 0 or 0)
+    run fixed_point: 54 checks, 8 failed, 4168759 clk_root cycles, 50892.2 us
+
+The bad copy in ``tests/cases/fixed_point_bad/search_tie`` has its offset words
+one carrier (256) off. ``+test=fixed_point +cases=tests/cases/fixed_point_bad/``
+fails 8 of 55 checks, the four link-quality failures of the two older cases and
+four on ``search_tie``, such as
+``carrier offset 0/256 carrier, model 256 or 256``.
+
+Mutant 4 cannot be reached by a mid-run reset. The mutated ``hold_count`` has no
+reset at all and keeps counting while ``rst_root_n`` is low. The assertion
+clears ``sync_seen`` at once, so nothing reloads the counter in reset, and the
+root synchronizer holds the reset for at least two ``clk_root`` edges after
+``rst_n`` rises. The counter, at most 2 after a reload, is therefore 0 at every
+release. Only a power-up value of 3 with a first reset that spans no
+``clk_root`` edge leaves it at 1. We confirmed this with a throwaway bench on
+the draw's mutated netlist. Resets 0 to 3 cycles after a phase-changing
+``dfe_sync``, up to 2 cycles wide, gave the same ``res_phase`` sequence with and
+without the mutant, from all-zero and all-one starts. Only an all-one start with
+a 2 ns power-up pulse differed, with the first ``res_phase`` pulse two cycles
+later (``....1.1.1`` against ``..1.1.1.``). The interface says the phase counter
+runs from an arbitrary phase after a release and that the tuner must send a
+``dfe_sync``, so that difference is allowed, and the two agree from the
+``dfe_sync`` on. A check that a mid-run reset repeats the same cycle-exact
+outputs would pass with the mutant, so none was added.
+
+The final draw::
+
+    signoff run signoff/updraft_bgs.toml --only lock,design,bench,coverage,mutants -j 3 --out build/mut/final
+
+    PASS  coverage     3 of 3 items passed, 126 s
+    PASS  bench        14 of 14 items passed, 131 s
+            note: the runs took 63 s in all; over 40 s makes gatesim and mutants slow
+    OPEN  mutants      1 of 2 items passed, 1569 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+
+=========================  ===============  ===============  ======================
+Round                      all modules      control logic    bench time
+=========================  ===============  ===============  ======================
+4, exact ``QUALITY``       24 of 30         18 of 20         64 s, nine runs
+5, ``search_tie``          25 of 30         18 of 20         63 s, nine runs
+=========================  ===============  ===============  ======================
+
+Both bench times are the tool's own figure on this machine (the fourth round's
+138 s came from another). ``fixed_point`` went from 12.5 s to 16.5 s, and from
+2.78 to 4.17 million cycles. Coverage is unchanged at 99.0 % of lines and
+98.2 % of branches. The control draw keeps 94 and 100, as before.
+
+The bar of 26 is still not met. The five survivors:
+
+======  =========================================  ==========================================================
+Mutant  Change                                     Why it survives
+======  =========================================  ==========================================================
+4       ``hold_count`` not reset                   it counts down to 0 during the two or more edges of every
+                                                   reset, so only a power-up value of 3 and a first reset
+                                                   that spans no ``clk_root`` edge reach it. It then delays
+                                                   the first ``clk_half`` edge after the release, and the
+                                                   interface lets the counter start from any phase.
+11      survivor writer toggle not reset           the one stray write after a release goes to survivor row 0
+                                                   before any decode, and every frame rewrites row 0 before
+                                                   the traceback reads it.
+13      short flush without ``run``                equivalent. ``flush_stage`` reaches 1 only while ``run``
+                                                   is high, and ``run`` falls only on a restart or once the
+                                                   short flush is done.
+22      ``first_byte`` at byte 8                   a visit starts only with room for all 12 FIBs of its
+                                                   frame, so the ring never fills inside a FIB.
+24      APB ``reg_write`` load inverted            equivalent. ``write_q`` is stable from two root cycles
+                                                   before ``req_seen`` until the acknowledge.
+======  =========================================  ==========================================================
+
+Not checked: the gate-level bench was not run with the longer ``fixed_point``
+run. On the draw's mutated netlist it took 35 s, under the 79 s limit of a
+mutant run. ``search_tie`` holds the search only from zero detector history,
+which the run's core reset gives it.

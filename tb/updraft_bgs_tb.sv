@@ -30,9 +30,10 @@ module updraft_bgs_tb;
   localparam int STEP_IDLE = 0, STEP_REQUEST = 1, STEP_ACQUIRE = 2, STEP_DECODE = 3, STEP_FINISH = 4;
 
   // Test signals
-  localparam int CASES = 9;
+  localparam int CASES = 10;
   localparam int WORKLOAD = 0, OFFSET_NEG455 = 1, OFFSET_PLUS2 = 2, OFFSET_NEAR_HALF = 3;
   localparam int NOISE_ONLY = 4, NO_DAB = 5, TWO_PATHS = 6, STRONG_CARRIER = 7, FIC_NOISE = 8;
+  localparam int SEARCH_TIE = 9;
   localparam int SAMPLE_SPACE = 65536;
   localparam int EXPECT_SPACE = 128;
   localparam int FIB_WORDS = 8;
@@ -218,6 +219,7 @@ module updraft_bgs_tb;
       TWO_PATHS:        return "two_paths";
       STRONG_CARRIER:   return "strong_carrier";
       FIC_NOISE:        return "fic_noise";
+      SEARCH_TIE:       return "search_tie";
       default:          return "none";
     endcase
   endfunction
@@ -1758,26 +1760,33 @@ module updraft_bgs_tb;
   endtask
 
 
-  // Two visits that the fixed-point model follows bit for bit. The strong carrier comes
+  // Visits that the fixed-point model follows bit for bit. The strong carrier comes
   // first, with the NCO at phase 0 since the reset, and its offset is 0, so the NCO is
   // still at phase 0 for the FIC noise visit. The strong carrier's samples are what the
   // null detector saw before the FIC noise case, as the model assumes.
+  //
+  // The search tie case needs the null detector to start from zero input, because one
+  // sample's shift of its null moves the products it was built on. The tuner therefore
+  // goes quiet and the core is reset before that visit.
   task automatic run_fixed_point();
-    int indices [2];
-    int entries [2];
-    indices = '{STRONG_CARRIER, FIC_NOISE};
-    entries = '{44, 45};
+    int indices [3];
+    int entries [3];
+    bit clear_seen;
+    int errors_seen;
+    int requests;
+    indices = '{STRONG_CARRIER, FIC_NOISE, SEARCH_TIE};
+    entries = '{44, 45, 46};
     foreach (indices[slot]) require_case(indices[slot]);
     foreach (indices[slot]) if (!case_loaded[indices[slot]]) return;
     foreach (indices[slot])
       check(exact_quality_known(indices[slot]),
             $sformatf("%s: the model gives the exact link quality", case_name(indices[slot])));
     start_up(1);
-    foreach (entries[slot]) program_entry(entries[slot], indices[slot]);
+    for (int slot = 0; slot < 2; slot++) program_entry(entries[slot], indices[slot]);
     start_scanning();
     follow_visits(2, 3_000_000, "the two fixed-point records");
     exact_visit = 1;
-    foreach (entries[slot]) begin
+    for (int slot = 0; slot < 2; slot++) begin
       check(request_log[slot] == case_code(indices[slot]),
             $sformatf("visit %0d to code %h, expected %h", slot, request_log[slot], case_code(indices[slot])));
       check_record(slot, entries[slot], indices[slot], case_name(indices[slot]));
@@ -1785,6 +1794,28 @@ module updraft_bgs_tb;
     end
     exact_visit = 0;
     check_events(2, 0, "fixed_point");
+
+    // Core reset with the tuner quiet, then the search tie visit
+    set_window(1'b0);
+    source_case = -1;
+    pause(3000);
+    #4.3 rst_n = 1'b0;
+    cycles(40);
+    #2.1 rst_n = 1'b1;
+    wait_core_running("fixed_point");
+    send_dfe_sync(0);
+    wait_table_clear(clear_seen, errors_seen);
+    program_entry(entries[2], indices[2]);
+    requests = request_count;
+    start_scanning();
+    follow_visits(3, 1_600_000, "the search tie record");
+    exact_visit = 1;
+    check(request_log[requests] == case_code(indices[2]),
+          $sformatf("visit after the reset to code %h, expected %h", request_log[requests], case_code(indices[2])));
+    check_record(2, entries[2], indices[2], case_name(indices[2]));
+    check_table(2, entries[2], indices[2], 1, case_name(indices[2]));
+    exact_visit = 0;
+    check_events(1, 0, "search tie");
   endtask
 
   // Host traffic on the table while visits end
@@ -2044,13 +2075,13 @@ module updraft_bgs_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if ($value$plusargs("cases=%s", case_root)) $display("note  cases from %s", case_root);
     case (test_name)
-      "workload", "core_reset", "apb_reset", "gap_abort": needed = 9'b000000001;
-      "offsets":     needed = 9'b001001110;
-      "noise":       needed = 9'b000110000;
-      "apb":         needed = 9'b000010001;
-      "timeout":     needed = 9'b000000011;
-      "fixed_point": needed = 9'b110000000;
-      default:       needed = 9'b000000000;
+      "workload", "core_reset", "apb_reset", "gap_abort": needed = 10'b0000000001;
+      "offsets":     needed = 10'b0001001110;
+      "noise":       needed = 10'b0000110000;
+      "apb":         needed = 10'b0000010001;
+      "timeout":     needed = 10'b0000000011;
+      "fixed_point": needed = 10'b1110000000;
+      default:       needed = 10'b0000000000;
     endcase
     for (int index = 0; index < CASES; index++) if (needed[index]) load_case(index);
     case (test_name)
@@ -2062,7 +2093,7 @@ module updraft_bgs_tb;
       "noise":        watchdog_limit = 2_000_000;
       "apb":          watchdog_limit = 300_000;
       "timeout":      watchdog_limit = 2_900_000;
-      "fixed_point":  watchdog_limit = 3_200_000;
+      "fixed_point":  watchdog_limit = 4_800_000;
       default:        watchdog_limit = 1000;
     endcase
     #1 $display("run %s, clk_root %.8f ns", test_name, period_ns);

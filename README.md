@@ -70,7 +70,7 @@ those registers), the macros no longer decide the outline.
 
 Closed:
 - Outline under the die-area goal (run 009).
-- The bench passes all nine runs on the RTL in 121 s, coverage is 99.0% of
+- The bench passes all nine runs on the RTL in 63 s, coverage is 99.0% of
   lines and 98.2% of branches with nothing excluded, and 18 of 20 control
   mutants are caught (ff335fa).
 - Clock network on its global routes (runs 009 and 010): insertion within
@@ -114,13 +114,13 @@ Open, each in `signoff/pending` or below:
   `equiv` and the gate-level bench stand in.
 - The ECO route guard's bad case (`make check_eco_bad`, on the ORFS design
   gcd) is not yet a step of `scripts/ci.sh`; it takes about 7 minutes.
-- Mutants: 24 of 30 against 26; the six survivors are equivalent or
+- Mutants: 25 of 30 against 26; the five survivors are equivalent or
   unreachable at the ports (`runs/mutants.rst`).
 - The design is 2.5 times its planned cell count at every `ACS_UNITS` setting
   (`runs/synth_sizing.rst`).
 - Known weakness: the null detector loses nulls below about 12 dB SNR while the
   decoder works from about 6 dB.
-- The bench takes 121 s for its nine runs, over the 40 s aim.
+- The bench takes 63 s for its nine runs, over the 40 s aim.
 
 ## Layout of the repository
 
