@@ -70,7 +70,7 @@ those registers), the macros no longer decide the outline.
 
 Closed:
 - Outline under the die-area goal (run 009).
-- The bench passes all nine runs on the RTL in 121 s, coverage is 99.0% of
+- The bench passes all nine runs on the RTL in 63 s, coverage is 99.0% of
   lines and 98.2% of branches with nothing excluded, and 18 of 20 control
   mutants are caught (ff335fa).
 - Clock network on its global routes (runs 009 and 010): insertion within
@@ -118,7 +118,7 @@ Open, each in `signoff/pending` or below:
   (`runs/synth_sizing.rst`).
 - Known weakness: the null detector loses nulls below about 12 dB SNR while the
   decoder works from about 6 dB.
-- The bench takes 121 s for its nine runs, over the 40 s aim.
+- The bench takes 63 s for its nine runs, over the 40 s aim.
 
 ## Layout of the repository
 
