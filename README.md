@@ -51,7 +51,7 @@ sign-off run on commit ff335fa.
 | Cell count | about 38,000 (estimate) | 95,404 logic cells after synthesis, 114,992 placed after global routing | 676ae43, run 009 |
 | Outline | L, notch 40% x 35%; die at most 8,203,233 um2 | 2,860 x 2,860 um (8,179,600 um2), notch 1,144 x 1,001 um | run 009 |
 | Coverage | 90% lines and branches | 99.0% lines, 98.2% branches | ff335fa |
-| Mutants | 26 of 30, 14 of 20 in control | 24 of 30, 18 of 20 | ff335fa |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 18 of 20 | 0c7f257 |
 
 ### Freeze figures (commit 791cb2b)
 
@@ -112,7 +112,7 @@ Open, each in `signoff/pending` or below:
 - Sign-off's `rtl` check fails on registers that synthesis merged and memory
   words that it widened; this is a fault of the check (a `tool:` row), and
   `equiv` and the gate-level bench stand in.
-- Mutants: 24 of 30 against 26; the six survivors are equivalent or
+- Mutants: 25 of 30 against 26; the five survivors are equivalent or
   unreachable at the ports (`runs/mutants.rst`).
 - The design is 2.5 times its planned cell count at every `ACS_UNITS` setting
   (`runs/synth_sizing.rst`).
