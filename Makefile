@@ -5,7 +5,7 @@ include flow/flow.mk
 include flow/views.mk
 include scripts/checks.mk
 
-.PHONY: ci check clean_flow signoff final_checks views
+.PHONY: ci check clean_flow signoff final_checks views publish_views
 
 # The test command of CI
 ci:
@@ -15,15 +15,30 @@ ci:
 check: check_floorplan check_floorplan_bad check_four_state check_four_state_bad \
        check_clock_report_bad check_scan_shift_bad check_eco_bad
 
-# Hand-off views of the routed block (flow/views.mk)
-views: handoff
+# Hand-off views of the routed block (flow/views.mk), on sign-off's own extraction of the layout
+EXTRACT_OUT := build/signoff/extract
 
-# Everything from a clean checkout to GDS, then the whole sign-off and the own checks on the
+$(EXTRACT_OUT)/done: $(RESULTS)/final.odb $(RESULTS)/final.gds
+	@mkdir -p $(dir $(EXTRACT_OUT))
+	signoff run signoff/updraft_bgs.toml --only parasitics --out $(EXTRACT_OUT) > $(EXTRACT_OUT).log 2>&1 || \
+	    { tail -n 20 $(EXTRACT_OUT).log; exit 1; }
+	touch $@
+
+views: $(EXTRACT_OUT)/done
+	$(MAKE) --no-print-directory handoff
+
+# The LEF and Liberty abstracts are committed, and every whole sign-off run compares them with the build
+publish_views: views
+	mkdir -p views
+	cp $(HANDOFF_OUT)/updraft_bgs.lef $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/updraft_bgs_$(c).lib) views/
+
+# Everything from a clean checkout to GDS and the views, then the whole sign-off and the own checks on the
 # final layout. The run's status and each check's are printed at the end.
 SIGNOFF_OUT := build/signoff/updraft_bgs
 SIGNOFF_SPEF := $(SIGNOFF_OUT)/parasitics
 
 signoff: gds
+	$(MAKE) --no-print-directory views
 	@status=0; \
 	signoff run signoff/updraft_bgs.toml || status=1; \
 	$(MAKE) --no-print-directory final_checks || status=1; \

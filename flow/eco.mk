@@ -14,7 +14,7 @@ ECO_TIMING = for corner in $(ECO_CORNERS); do \
 	    done; \
 	done
 
-.PHONY: eco eco_only check_eco_bad
+.PHONY: eco eco_only eco_accept check_eco_bad
 
 eco: route eco_only
 
@@ -36,6 +36,16 @@ eco_only:
 	  label=after db=$(RESULTS)/5_3_eco.odb && $(ECO_TIMING) && \
 	  ECO_STEP=report ECO_IN=$(RESULTS)/5_2_route.odb ECO_REPORT=$(FLOW_BUILD)/reports/5_3_eco.txt $(ECO))
 	@cat $(FLOW_BUILD)/reports/5_3_eco.txt
+
+# The ECO's database goes on only if no mode and corner has a setup or hold miss that the ECO opened
+# or deepened. The detailed router reroutes most of the clock network's double-rule nets when run on
+# the routed database, which can move clock arrivals by 0.5 ns, so an ECO can lose more than it mends.
+ECO_KEPT := $(RESULTS)/5_4_eco_kept.odb
+
+eco_accept: eco
+	$(call stage,eco_accept,flow/eco_accept.py $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_eco.odb,\
+	  python3 flow/eco_accept.py $(ECO_DIR) $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_eco.odb $(ECO_KEPT) \
+	    $(FLOW_BUILD)/reports/5_4_eco_kept.txt)
 
 # Bad case for the route step's guard, on the small gcd design routed by ORFS on our routing layers.
 # ORFS applies layers.tcl at its floorplan, so gcd is built again from the start when it changes.
