@@ -9,9 +9,23 @@ set route_args [list -output_drc $reports/5_2_route_drc.rpt -droute_end_iter 64 
 
 detailed_route {*}$route_args
 
+# The SRAM pin nets are dont_touch, and a diode on one of them would stop the repair (ODB-0373)
+set held_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+        lappend held_nets $net
+    }
+}
+
 set rounds 0
 while {[check_antennas -report_file $reports/5_2_antennas.txt] && $rounds < 3} {
+    foreach net $held_nets {
+        $net setDoNotTouch 0
+    }
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
+    foreach net $held_nets {
+        $net setDoNotTouch 1
+    }
     detailed_route {*}$route_args
     incr rounds
 }

@@ -219,8 +219,21 @@ switch $step {
         if {[llength $unrouted] > 0} {
             set route_args [list -output_drc $drc -droute_end_iter 64 -verbose 1]
             detailed_route {*}$route_args
+            set held_nets {}
+            foreach net [[ord::get_db_block] getNets] {
+                if {[$net isDoNotTouch]} {
+                    lappend held_nets $net
+                }
+            }
             while {[check_antennas -report_file $antennas] && $rounds < 3} {
+                # SRAM pin nets are dont_touch, and a diode on one would stop the repair (ODB-0373)
+                foreach net $held_nets {
+                    $net setDoNotTouch 0
+                }
                 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
+                foreach net $held_nets {
+                    $net setDoNotTouch 1
+                }
                 detailed_route {*}$route_args
                 incr rounds
             }

@@ -54,7 +54,18 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_hold.rpt
 
 # Antennas, with margin for the detailed router's detours
+# The SRAM pin nets are dont_touch, and a diode on one of them would stop the repair (ODB-0373)
+set held_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        lappend held_nets $net
+    }
+}
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+foreach net $held_nets {
+    $net setDoNotTouch 1
+}
 check_placement -verbose
 check_antennas -report_file $reports/5_1_antennas.txt
 connect_supplies

@@ -137,3 +137,12 @@ scheme = "qualified"
 from = ["u_apb.address_q", "u_apb.write_q", "u_apb.wdata_q", "u_apb.response_data", "u_apb.response_error"]
 modes = ["func"]
 reason = "captured on the synchronized request or acknowledge, while the sending side holds them"
+
+# hand-off abstracts, built by make views from the routed block
+[[rebuilt]]
+committed = "views/updraft_bgs.lef"
+built = "build/handoff/updraft_bgs.lef"
+
+[[rebuilt]]
+committed = "views/updraft_bgs_*.lib"
+built = "build/handoff/updraft_bgs_*.lib"

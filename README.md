@@ -133,6 +133,7 @@ Open, each in `signoff/pending` or below:
 | `flow/` | ORFS synthesis settings and the project's own OpenROAD stages |
 | `scripts/` | the project's own checks (floorplan and L-core utilization, four-state reset, clock report, scan shift) |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
+| `views/` | the LEF and Liberty abstracts of the routed block, written by `make views`; every whole sign-off run compares them with the build |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Tools
