@@ -204,7 +204,9 @@ whether it has run yet.
      - Clock report at ss and ff on the routed layout. On run 010's global
        routes the clkinv_8 feeds left the near tiles latest (skew 0.85 ns);
        with every feed a clkinv_16 the skew was 0.48 ns in clk_root on the
-       same placement (``runs/010_eco_in_flow.rst``).
+       same placement (``runs/010_eco_in_flow.rst``). Routed, on sign-off's
+       SPEF, run 011 has 0.597 ns in clk_root at ss and 0.226 ns at ff, which
+       passes with 3 ps to spare.
    * - DR-23
      - The stage table understated its loads (six rib inverters and their spine
        come to 0.34 to 0.38 pF, eight feeds to 0.31 pF of pins), so the far path
@@ -212,14 +214,17 @@ whether it has run yet.
      - medium
      - The table is recomputed from the loads the network builds and the
        insertion measured on the estimate and on the routed layout.
-     - Clock report at ss (run 009).
+     - Clock report at ss (run 009). Run 011 routed: at most 3.238 ns at ss
+       on sign-off's SPEF.
    * - DR-24
      - A clone driving 14 flops and a 120 um leaf (57 fF) gives a 0.18 ns
        transition at tt, over the 150 ps clock-pin limit, and no larger gate
        exists in the library.
      - medium
      - At most 10 flops on a clone, within 80 um.
-     - Sign-off ``clocks`` group, clock-pin slew at tt (run 009).
+     - Sign-off ``clocks`` group, clock-pin slew at tt. Still open in run 011:
+       184.65 ps on 246 pins, on clones of 9 or 10 flops and one wide clone
+       of 7, so 10 flops within 80 um is not enough.
    * - DR-25
      - On a ``dfe_sync`` phase change the half edge at E3 is skipped by logic
        outside the counter, so a root-side strobe derived from the counter
@@ -238,12 +243,13 @@ whether it has run yet.
      - The pclk mux stands in the gate row by the ``clk_root`` pin, about 1 mm
        from the APB registers on the west edge, so the pclk feed is as long as
        a core feed and its network has the same four inverters.
-     - Sign-off ``slack`` output hold in shift mode and ``clocks`` port skew
-       (run 009).
+     - Sign-off ``slack`` output hold in shift mode and ``clocks`` port skew,
+       both passed in run 011 (``prdata[7]`` +0.009 ns at ff).
    * - DR-27
      - Scan chains that cross from one tile to the next see about 0.2 ns of
        skew at ff, close to a flop's clock-to-output.
      - low
      - Hold is repaired at ff after the network and again on the global routes
        in shift mode.
-     - Sign-off ``slack`` hold in shift mode at ff (run 009).
+     - Sign-off ``slack`` hold in shift mode at ff, passed in run 011
+       (+0.009 ns).

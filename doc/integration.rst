@@ -4,24 +4,29 @@ Updraft-BGS integration notes
 ``updraft_bgs`` goes into the car radio SoC as one hard block in sky130hd. Its
 outline is an L, a square with the northeast corner left free so that the SoC
 can place the tuner DFE there, right next to the pins that take its samples.
-The block contains ten OpenRAM SRAMs and about 116,000 placed cells, and it
-runs on ``clk_root`` at 81.92 MHz with two divided clocks of its own. Every
-figure here comes from run 008, the current layout, unless it says otherwise. The SRAMs have a typical
-Liberty only, so every timing figure that passes through an SRAM is an
-estimate.
+The block contains ten OpenRAM SRAMs and about 115,000 placed cells, and it
+runs on ``clk_root`` at 81.92 MHz with two divided clocks of its own. The
+figures here come from run 011, the current layout, and the few that are
+older name their run. The SRAMs have a typical Liberty only, so every timing
+figure that passes through an SRAM is an estimate.
 
-``make views`` writes the views into ``build/handoff`` from the routed
-database, sign-off's parasitics and the committed constraints. The next layout
-will change the outline size, and nothing in the scripts holds a coordinate
-or a size, so the same command serves it. The tables below will need their
-figures taken again from that run.
+``make views`` first runs sign-off's own extraction of the final layout
+(``signoff run --only parasitics --out build/signoff/extract``). It then writes
+the views into ``build/handoff`` from the routed database, the parasitics in
+``build/signoff/extract/parasitics`` and the committed constraints. Nothing in
+the scripts holds a coordinate or a size, so the same command served the
+smaller outline of run 009 onwards. The LEF and the three Liberty abstracts
+are committed in ``views/`` (``make publish_views`` copies them there), and
+every whole sign-off run compares them with ``build/handoff`` through the
+``[[rebuilt]]`` entries of its configuration. The committed files are those
+of run 011.
 
 Outline and pins
 ----------------
 
-In run 008 the bounding box is 2,890 by 2,890 um and the notch is 1,156 um wide
-and 1,012 um tall, so the L spans x = 0 to 2,890 um up to y = 1,878 um and x = 0
-to 1,734 um above it. Signal pins sit on the edges, on met2 along horizontal
+In run 011 the bounding box is 2,860 by 2,860 um and the notch is 1,144 um wide
+and 1,001 um tall, so the L spans x = 0 to 2,860 um up to y = 1,859 um and x = 0
+to 1,716 um above it. Signal pins sit on the edges, on met2 along horizontal
 edges (0.28 by 2 um) and on met3 along vertical ones (2 by 0.3 um). Their
 exact shapes are in the LEF, and ``pins.csv`` lists every pin with its layer,
 edge and rectangle.
@@ -30,19 +35,19 @@ edge and rectangle.
 Edge                  Layer       Pins     Ports, in order along the edge
 ====================  ==========  =======  ====================================================
 south                 met2        56       ``res_data[31:0]``, ``res_valid``, ``res_ready``,
-                                           ``res_phase`` (x = 40 to 510 um), then ``rst_n``,
+                                           ``res_phase`` (x = 40 to 499 um), then ``rst_n``,
                                            ``test_mode``, ``scan_en``, ``scan_clk``,
-                                           ``clk_root`` (x = 1,098 um), ``scan_in[7:0]``,
-                                           ``scan_out[7:0]`` (x = 1,082 to 1,162 um)
+                                           ``clk_root`` (x = 1,087 um), ``scan_in[7:0]``,
+                                           ``scan_out[7:0]`` (x = 1,071 to 1,151 um)
 north                 met2        19       ``gap_window``, ``gap_ack``, ``gap_retune``,
-                                           ``gap_freq[15:0]`` (x = 708 to 966 um)
+                                           ``gap_freq[15:0]`` (x = 667 to 947 um)
 west                  met3        83       ``pclk``, ``presetn``, ``psel``, ``penable``,
                                            ``pwrite``, ``paddr[11:0]``, ``pwdata[31:0]``,
                                            ``prdata[31:0]``, ``pready``, ``pslverr``
-                                           (y = 52 to 860 um)
+                                           (y = 52 to 846 um)
 notch, south side     met2        25       ``dfe_i[11:0]``, ``dfe_q[11:0]``, ``dfe_valid``
-                                           (x = 1,754 to 2,121 um, y = 1,878 um)
-notch, west side      met3        1        ``dfe_sync`` (y = 1,898 um, x = 1,734 um)
+                                           (x = 1,736 to 2,092 um, y = 1,859 um)
+notch, west side      met3        1        ``dfe_sync`` (y = 1,879 um, x = 1,716 um)
 ====================  ==========  =======  ====================================================
 
 Signals are routed on met1 to met4 inside the block, and met5 carries only the
@@ -88,31 +93,31 @@ clock pin that the clock reaches, the divided domains included. The figures
 are without on-chip derates, as the rest of the abstract's arcs, and the SoC's
 own drive to the pin comes on top.
 
-The table gives the rising edge, earliest to latest. "Through the abstract"
-adds the drive of a ``sky130_fd_sc_hd__buf_4`` at the pin, as the hand-off SDC
-sets it, and "routed" is the block's own arrival at the same clock pins under
-sign-off's constraints.
+The table gives the rising edge in run 011, earliest to latest. "Through the
+abstract" adds the drive of a ``sky130_fd_sc_hd__buf_4`` at the pin, as the
+hand-off SDC sets it, and "routed" is the block's own arrival at the same
+clock pins under sign-off's constraints.
 
 ==============================  =================  =================  =================
 Clock pin (ns)                  ss_100C_1v60       tt_025C_1v80       ff_n40C_1v95
 ==============================  =================  =================  =================
-``clk_root``, in the abstract   4.22 to 6.05       2.32 to 3.24       1.54 to 2.04
-``clk_root``, through it        4.27 to 6.11       2.36 to 3.27       1.56 to 2.06
-``clk_root``, routed            4.28 to 6.12       2.36 to 3.28       1.56 to 2.07
-``pclk``, in the abstract       3.21 to 3.26       1.76 to 1.80       1.14 to 1.17
-``pclk``, through it            3.70 to 3.75       2.04 to 2.08       1.33 to 1.37
-``pclk``, routed                3.81 to 3.86       2.09 to 2.12       1.35 to 1.38
+``clk_root``, in the abstract   2.423 to 3.013     1.354 to 1.681     0.920 to 1.141
+``clk_root``, through it        2.484 to 3.074     1.388 to 1.715     0.943 to 1.164
+``clk_root``, routed            2.495 to 3.083     1.393 to 1.719     0.945 to 1.166
+``pclk``, in the abstract       1.978 to 2.038     1.075 to 1.115     0.708 to 0.738
+``pclk``, through it            2.596 to 2.657     1.449 to 1.488     0.955 to 0.984
+``pclk``, routed                2.708 to 2.767     1.489 to 1.528     0.965 to 0.994
 ==============================  =================  =================  =================
 
 Read through the abstract, the SoC's timer reports these as internal clock
 latency (``report_clock_latency -include_internal_latency``), and the
 consistency check holds the figures through the abstract to the routed ones
 within its margin. The sign-off budgets at the ports count from a register
-near the mean arrival. For ``clk_root`` that register is reached 4.61 to 5.10 ns
-after the edge at the port at ss, 2.57 to 2.84 ns at tt and 1.70 to 1.88 ns at
-ff (early to late), and for ``pclk`` 3.66 to 4.04, 2.01 to 2.22 and 1.31 to
-1.44 ns. The latest ``clk_root`` arrivals are those of the SRAM clock pins, and
-the spread at ss is one of the open items below.
+near the mean arrival. For ``clk_root`` that register is reached 2.62 to 2.90 ns
+after the edge at the port at ss, 1.46 to 1.61 ns at tt and 0.99 to 1.10 ns at
+ff (early to late), and for ``pclk`` 2.61 to 2.89, 1.44 to 1.59 and 0.94 to
+1.03 ns. In run 011 the spread of the ``clk_root`` arrivals is within the clock
+trees' own targets at ss and ff, as the open items below describe.
 
 Crossings
 ~~~~~~~~~
@@ -125,30 +130,32 @@ four-phase handshake, bounded by ``set_max_delay 10.0 -ignore_clock_latency``
 in both directions with the hold check taken off. The full list, one row a
 register pair with the arrivals at ss and ff, is ``crossings.csv``.
 
-In run 008 the register pairs and their figures are these. A difference is
+In run 011 the register pairs and their figures are these. A difference is
 the launch arrival less the capture arrival, and a slack is against the
 10 ns bound.
 
 =====================================  =====  ===================================  =========================
 Crossing                               Pairs  ss                                   ff
 =====================================  =====  ===================================  =========================
-``clk_root`` to ``clk_half``           1,690  231 over 0.5 ns, worst -0.600 ns     none over, worst -0.242
-``clk_half`` to ``clk_root``           953    231 over 0.5 ns, worst -1.273 ns     none over, worst +0.270
-``clk_root`` to ``clk_qtr``            27     17 over 0.5 ns, worst -0.864 ns      none over, worst -0.323
-``clk_qtr`` to ``clk_root``            69     11 over 0.5 ns, worst +1.128 ns      none over, worst +0.417
-``pclk`` to core, synchronizer         2      slack 5.96 ns                        slack 8.80 ns
-``pclk`` to core, qualified payload    43     slack 6.63 ns                        slack 8.96 ns
-core to ``pclk``, synchronizer         3      slack 8.43 ns                        slack 9.50 ns
-core to ``pclk``, qualified response   33     slack 8.11 ns                        slack 9.39 ns
-core to ``pclk``, scan lockup          1      slack 8.92 ns                        slack 9.68 ns
+``clk_root`` to ``clk_half``           1,690  none over, worst -0.268 ns           none over, worst -0.096
+``clk_half`` to ``clk_root``           953    none over, worst +0.306 ns           none over, worst +0.111
+``clk_root`` to ``clk_qtr``            27     none over, worst +0.124 ns           none over, worst +0.051
+``clk_qtr`` to ``clk_root``            69     none over, worst -0.203 ns           none over, worst -0.082
+``pclk`` to core, synchronizer         2      slack 6.86 ns                        slack 9.03 ns
+``pclk`` to core, qualified payload    43     slack 6.91 ns                        slack 9.03 ns
+core to ``pclk``, synchronizer         3      slack 8.28 ns                        slack 9.49 ns
+core to ``pclk``, qualified response   33     slack 7.93 ns                        slack 9.37 ns
+core to ``pclk``, scan lockup          1      slack 8.86 ns                        slack 9.68 ns
 =====================================  =====  ===================================  =========================
 
-The worst pair at ss runs from the ACS decision registers (``clk_half``) into
-``surv_bank0``, and every one of the 56 pairs with an SRAM port is over 0.5 ns
-there. The synchronizers are ``u_apb.busy`` and ``u_apb.drain_request`` into the
-core, and ``u_apb.acknowledge``, ``u_apb.drain_acknowledge`` and
+The worst pair at ss runs from ``u_fic.u_fifo.read_pointer[1]`` (``clk_half``)
+into ``u_dem.u_diff.queue_count[4]``. The 56 pairs with an SRAM port run from
+the ACS control registers into ``surv_bank0`` and ``surv_bank1``, and none of
+them differs by more than 0.290 ns there. The synchronizers are
+``u_apb.busy`` and ``u_apb.drain_request`` into the core, and
+``u_apb.acknowledge``, ``u_apb.drain_acknowledge`` and
 ``u_rst.core_in_reset`` back to ``pclk``. The scan lockup path
-(``scan_lockup_6`` into ``u_apb.address_q[1]``) is a chain passing into the APB
+(``scan_lockup_6`` into ``u_apb.address_q[2]``) is a chain passing into the APB
 registers and carries data in shift mode only.
 
 Resets
@@ -179,20 +186,20 @@ Power
 The block has one supply, VPWR and VGND at 1.8 V, with no power domain. A ring
 of two 5 um bands follows the L just inside the outline, VPWR outside and VGND
 inside, with the horizontal bands on met5 and the vertical ones on met4. The
-SoC feeds the block at the points that sign-off's drop analysis feeds, 24 on
+SoC feeds the block at the points that sign-off's drop analysis feeds, 23 on
 each net spread along the three met5 bands of the south edge, the notch and
-the north edge. In run 008 they lie 258 to 280 um apart, on the band centre
-lines at y = 10.26, 1,866.54 and 2,878.38 um for VPWR and y = 17.26, 1,859.54
-and 2,871.38 um for VGND. The LEF gives each as a 5 by 5 um met5 port of the
+the north edge. In run 011 they lie 275 to 281 um apart, on the band centre
+lines at y = 10.26, 1,847.50 and 2,848.46 um for VPWR and y = 17.26, 1,840.50
+and 2,841.46 um for VGND. The LEF gives each as a 5 by 5 um met5 port of the
 supply pin, and the power grid must reach every one of them.
 
 =============================================  ======================  ======
 Figure                                         Value                   Run
 =============================================  ======================  ======
-workload power at tt, whole block              85.0 mW                 008
-of which the ten SRAMs                         63.3 mW (estimate)      008
-static drop, VPWR, from the 24 feed points     9.66 mV, 0.54%          008
-static drop, VGND, from the 24 feed points     9.03 mV, 0.50%          008
+workload power at tt, whole block              93.7 mW                 011
+of which the ten SRAMs                         63.3 mW (estimate)      011
+static drop, VPWR, from the 23 feed points     10.7 mV, 0.60%          011
+static drop, VGND, from the 23 feed points     10.4 mV, 0.58%          011
 limit on each rail                             3% of 1.8 V (54 mV)
 =============================================  ======================  ======
 
@@ -211,7 +218,7 @@ block's own grid, which the LEF obstructs.
 Test
 ----
 
-In run 008 the block has eight scan chains of 938 and 939 flops, stitched by
+In run 011 the block has eight scan chains of 938 and 939 flops, stitched by
 location, with seven lockup latches where a chain passes from one clock
 branch to the next. Each chain runs from ``scan_in[k]`` to ``scan_out[k]``.
 
@@ -235,15 +242,17 @@ Hand-off views
 --------------
 
 ``make views`` (``flow/views.mk``) writes these into ``build/handoff``. The
-inputs are the flow's ``final.odb``, ``final.gds`` and ``final.v`` and sign-off's
-parasitics in ``build/signoff/updraft_bgs/parasitics``. Each can be pointed
-elsewhere with ``HANDOFF_DB``, ``HANDOFF_GDS``, ``HANDOFF_NETLIST`` and
-``HANDOFF_SPEF``, as for run 008, whose database is kept apart from the flow's.
+inputs are the flow's ``final.odb``, ``final.gds`` and ``final.v`` and the
+parasitics of sign-off's extraction in ``build/signoff/extract/parasitics``,
+which the same command runs first. Each can be pointed elsewhere with
+``HANDOFF_DB``, ``HANDOFF_GDS``, ``HANDOFF_NETLIST`` and ``HANDOFF_SPEF``. The
+LEF and the Liberty files are also committed in ``views/``, and sign-off
+compares those with the ones built here.
 
 =====================================  ==========================================  ===========================================
 File                                   Made                                        Checked
 =====================================  ==========================================  ===========================================
-``updraft_bgs.gds``                    a copy of the flow's GDS, the file that     sign-off's DRC and LVS of run 008 on the
+``updraft_bgs.gds``                    a copy of the flow's GDS, the file that     sign-off's DRC and LVS of run 011 on the
                                        sign-off reads, with its SHA-256            same file, and nothing more here
 ``updraft_bgs.lef``, ``pins.csv``      ``flow/views_lef.py`` from the database     read back with the kit's technology LEF
                                                                                    (``scripts/check_abstract_lef.py``), and
@@ -252,7 +261,7 @@ File                                   Made                                     
 ``updraft_bgs_CORNER.lib``             ``write_timing_model`` in                   a one-instance top against the routed block
                                        ``flow/views.tcl``, then                    (``scripts/check_abstract.tcl``), and read
                                        ``flow/views_liberty.py``                   by Yosys (``read_liberty -lib``) by hand
-``updraft_bgs.v``                      a copy of the flow's netlist                not here (run 008 shifted the scan chains
+``updraft_bgs.v``                      a copy of the flow's netlist                not here (run 011 shifted the scan chains
                                                                                    and ran the four-state bench on it)
 ``updraft_bgs_pg.v``                   ``write_verilog -include_pwr_gnd`` from     not checked
                                        the database (``flow/views_netlist.tcl``)
@@ -276,9 +285,9 @@ routed ring. On a grid of 9,409 points it checks that met1 to met4 are
 obstructed over the whole L and nowhere in the notch, and that the OVERLAP
 shapes cover exactly the L. The placement check adds an OVERLAP layer to the
 kit's technology, places the block with one buffer in the notch and one over
-the L, and runs the detailed placer. In run 008 the buffer in the notch moved
-0.96 um and the one over the L was moved off it, and without the OVERLAP
-shapes the placer pushes both out of the bounding box.
+the L, and runs the detailed placer. In run 011 the buffer in the notch moved
+0.96 um and the one over the L was moved 934 um, off the L. In run 008, without
+the OVERLAP shapes, the placer pushed both out of the bounding box.
 
 Constraints
 ~~~~~~~~~~~
@@ -288,17 +297,17 @@ block's registers, through a reference pin that the sign-off helper picks.
 That helper is not available to the SoC, so each hand-off SDC gives the budget
 as a plain number measured from the clock edge at the port, at one corner.
 For example, ``dfe_sync`` has 5.5 ns of input delay after the mean ``clk_root``
-arrival, which at ss becomes ``set_input_delay 10.5952 -max``. The file is
-otherwise sign-off's own constraint set as the timer read it, with the
-divided clocks generated at their gates. Each file is read back into a
+arrival, which at ss in run 011 becomes ``set_input_delay 8.3974 -max``. The
+file is otherwise sign-off's own constraint set as the timer read it, with
+the divided clocks generated at their gates. Each file is read back into a
 session of its own and must time every port as sign-off did, less the
 reconvergence credit that a reference pin's shared clock path earned it.
 
-In run 008 every port's setup and hold slack under the hand-off SDC came
+In run 011 every port's setup and hold slack under the hand-off SDC came
 within 0.0001 ns of sign-off's in both modes and at every corner. To get
 there, the delays of the 33 outputs on ``clk_half`` (``res_data`` and
 ``res_valid``) are moved in functional mode. With a plain number the timer
-times those outputs 0.09 ns better at ss (0.05 at tt, 0.03 at ff) than with
+times those outputs 0.27 ns better at ss (0.15 at tt, 0.10 at ff) than with
 the reference pin, partly from a reconvergence credit on the gate's latency.
 The read-back step moves each such delay by the difference and times it
 again, and it fails if any port then times better than sign-off or worse by
@@ -332,50 +341,57 @@ The consistency check builds a top with one instance of the abstract, reads
 the abstract SDC and compares the worst setup and hold slack through every
 port with the routed block's own under the hand-off SDC at the same corner.
 
+In run 011 the figures are these.
+
 ==============  ==========  ===================================  ===================================
 Corner          Port slack  Largest difference, all ports        Largest, APB ports aside
                 checks
 ==============  ==========  ===================================  ===================================
-ss_100C_1v60    336         +0.154 ns (``psel`` hold)             -0.105 ns (``dfe_valid`` setup)
-tt_025C_1v80    336         +0.067 ns (``psel`` hold)             -0.057 ns (``res_data[3]`` setup)
-ff_n40C_1v95    336         -0.042 ns (``res_data[7]`` setup)     -0.042 ns (``res_data[7]`` setup)
+ss_100C_1v60    336         -0.195 ns (``res_data[13]`` setup)    -0.195 ns (``res_data[13]`` setup)
+tt_025C_1v80    336         -0.112 ns (``res_data[6]`` setup)     -0.112 ns (``res_data[6]`` setup)
+ff_n40C_1v95    336         -0.080 ns (``res_data[2]`` setup)     -0.080 ns (``res_data[2]`` setup)
 ==============  ==========  ===================================  ===================================
 
 The stated margin is 0.20 ns on every port check and on the insertion, at
-every corner, and all three corners pass. A positive difference means the
-abstract is optimistic. The APB ports take the ``pclk`` error described in
+every corner, and all three corners pass. At ss the largest difference is
+only 5 ps inside it. A positive difference means the abstract is optimistic.
+The largest differences are negative, so the abstract is pessimistic on those
+``res_data`` setup checks. The APB ports take the ``pclk`` error described in
 the last open item, which makes their hold up to 0.15 ns optimistic at ss and
-0.04 ns at ff. The ``dfe`` inputs are about 0.1 ns pessimistic at ss, because
-the routed block credits the common clock path of the quarter gate and the
-capturing register, which the abstract cannot see.
+0.04 ns at ff. The ``dfe`` inputs are up to 0.12 ns pessimistic at ss,
+because the routed block credits the common clock path of the quarter gate
+and the capturing register, which the abstract cannot see.
 
 The check was seen to fail on the ff abstract relabelled as ss
-(``tests/cases/abstract_bad/ff_as_ss.sed``). In run 008, 333 of the 336 port
-checks and the insertion of both clocks were off, by up to 5.3 ns. The LEF
-read-back was seen to fail on the abstract with ``gap_ack`` moved to met3 and ``res_valid`` left out
+(``tests/cases/abstract_bad/ff_as_ss.sed``). In run 011 it reported 321
+failures, 319 of the 336 port checks and the insertion of both clocks, off by
+up to 4.2 ns. The LEF read-back was seen to fail on the abstract with
+``gap_ack`` moved to met3 and ``res_valid`` left out
 (``tests/cases/abstract_lef_bad/pins.sed``), and the placement check on
 OVERLAP shapes that cover the notch (``no_notch.sed``). The SDC read-back was
 seen to fail on the ss SDC with the ``gap_ack`` budget raised to 12 ns
-(``tests/cases/handoff_sdc_bad/gap_ack.sed``), 1.4 ns worse than sign-off.
-``make handoff_check_bad`` runs all four.
+(``tests/cases/handoff_sdc_bad/gap_ack.sed``), 3.6 ns worse than sign-off in
+run 011. ``make handoff_check_bad`` runs all four.
 
 Open items and known weaknesses
 -------------------------------
 
-* The design is not signed off. Run 008 ended with 24 sign-off groups passing
-  and these open: output hold in shift mode on six ``prdata`` ports (-0.253 ns
-  at tt) and one shift-mode hold endpoint at -0.00009 ns at ff, the ``pclk``
-  tree's leaf slew (349 ps at tt, limit 150) and the ``scan_clk`` port skew
-  (1.75 ns against 1.5), 962 pins over the slew limit at ss with ``scan_clk``
-  and ``scan_out`` unbuffered, sign-off's ``rtl`` comparison, and the mutant
-  score (17 of 30 against 26).
-* The clock trees miss their own targets at ss. Insertion from ``clk_root``
-  reaches 5.46 ns at the registers and 6.42 ns at the SRAM clock pins against
-  a plan of 3.5 ns, the skew in ``clk_root`` is 0.97 ns, and 490 pairs between
-  ``clk_root`` and the divided clocks differ by more than 0.5 ns. Setup and
-  functional hold pass at every corner all the same. The SoC should take the
-  insertion from the abstracts of the layout that it integrates, not from
-  this note.
+* The design is not signed off. In the sign-off run of run 011, which covered
+  every layout and timing group, setup, hold, output hold in shift mode and
+  the port skew pass at every corner. These remain open: the clock pin slew at
+  tt (184.65 ps on 246 of 7,514 pins, limit 150), 831 pins over the slew
+  limit at ss, and sign-off's ``rtl`` comparison, which fails on a fault of
+  the tool while ``equiv`` and ``gatesim`` stand in for it. Outside that run,
+  the mutant score is 25 of 30 against a bar of 26, and the synthesized design
+  has 95,404 logic cells against the specification's estimate of about 38,000.
+* The clock trees meet their own targets in run 011, with little to spare. On
+  sign-off's parasitics at ss, insertion from ``clk_root`` reaches 3.238 ns at
+  the registers and 3.153 ns at the SRAM clock pins against a plan of 3.5 ns,
+  the skew in ``clk_root`` is 0.597 ns against 0.6, and no pair between
+  ``clk_root`` and the divided clocks differs by more than 0.5 ns (worst
+  0.306 ns). At ff the insertion is at most 1.224 ns and the skew 0.226 ns.
+  The SoC should take the insertion from the abstracts of the layout that it
+  integrates, not from this note.
 * The SRAMs have a typical Liberty only. Their timing is derated by 10% in
   every mode, and their power and drop figures are estimates.
 * The null detector loses nulls below about 12 dB SNR, while the decoder works
@@ -390,4 +406,4 @@ Open items and known weaknesses
   treats the whole bounding box as the block's.
 * ``pclk`` enters on the west edge and runs about 1 mm to its clock mux. The
   abstract sees that wire as pin capacitance, so its ``pclk`` timing differs
-  from the routed block's by up to 0.15 ns at ss.
+  from the routed block's by up to 0.15 ns at ss in run 011.

@@ -5,7 +5,8 @@ Each flow run that decided something has a record here, with lines from the tool
 reports and a picture of the layout. Up to run 005, timing is the flow's own at
 ss_100C_1v60 with both corners loaded, WNS and TNS over all setup groups, hold at
 ff_n40C_1v95, and clocks are ideal before the tree is built. Runs 006 to 008 give
-sign-off's figures on the routed layout, worst over both modes and all corners.
+sign-off's figures on the routed layout, worst over both modes and all corners,
+as does run 011.
 DRC is the detailed router's count.
 
 ==============================  ===========  ================  ========  ========  ========  ========  =======  ==========
@@ -23,6 +24,7 @@ Run                             Cells        Stage reached     WNS ns    TNS ns 
 008_hold_on_global_routes       98,901       GDS, sign-off     +0.361    0.000     -0.253    0         0        7.182
 009_clock_network               98,901       GDS               -0.724    -1.388    +0.251    0         0        7.035
 010_eco_in_flow                 98,901       detailed route    -0.723    -1.367    +0.206    0         0        7.035
+011_equal_feeds                 98,901       GDS, sign-off     +0.398    0.000     +0.009    0         0        7.035
 ==============================  ===========  ================  ========  ========  ========  ========  =======  ==========
 
 Cells are those of the synthesized netlist. The die area is the L: the square less
@@ -51,7 +53,12 @@ Run 010 is run 009 through the flow with the ECO stage, on a new machine. Its
 figures are also the flow's own on global routes at ss (115,315 cells), and it
 had reached detailed routing without violations when the record was written.
 
+Run 011 is run 010 with every clock feed a clkinv_16, routed and streamed, and
+its figures are sign-off's again. Its ECO was rejected by the acceptance stage,
+so the final layout is the detailed route. It routed 115,386 cells on 47.8% of
+the L core with 4.49 m of wire.
+
 Two more records cover work outside the flow's stages. ``synth_sizing.rst``
 gives the cell counts at each ``ACS_UNITS`` setting and the choice of 32, and
-``mutants.rst`` gives the two rounds of mutants on the bench and the
+``mutants.rst`` gives the five rounds of mutants on the bench and the
 survivors that no port test sees.

@@ -8,9 +8,9 @@ in the next, reads the ensemble ID and grades the link, and streams a record to
 service following. It is one flat block, `updraft_bgs`, in sky130hd with ten
 OpenRAM SRAMs, running at 81.92 MHz with on-block 40.96 and 20.48 MHz clocks.
 
-![clock network of run 009](runs/layout_009_cts.png)
+![layout of run 011](runs/layout_011.png)
 
-Run 009 after the clock stage: SRAMs in blue with their orientation, registers
+The final layout of run 011: SRAMs in blue with their orientation, registers
 in red, other cells in grey, and the clock network drawn as straight lines from
 each driver to its loads. The feeds fan out from the gate row at the `clk_root`
 pin (bottom centre) to five spines, whose ribs carry the cloned clock gates.
@@ -24,32 +24,37 @@ in [doc/integration.rst](doc/integration.rst).
 
 **The design is not signed off.** The RTL is complete at full size and frozen
 (commit 791cb2b; commit 676ae43 rewrites one line for Icarus with the same
-logic). Run 009 (`runs/009_clock_network.rst`) is the current layout: the same
-netlist on an outline under the die-area goal, with a new clock network of
-inverter trunks and gates cloned onto the ribs, through the flow of commit
-23dde3a. At this commit run 009 is routed and streamed (no routing or antenna
-violation); its sign-off is not finished, so every routed and sign-off figure below is still that of run 008
-(`runs/008_hold_on_global_routes.rst`, old clock trees, 2,890 um outline) unless
-the table names run 009. Run 010 (`runs/010_eco_in_flow.rst`) is the same
-design through the flow of commit d7f502a, which makes the timing ECO a stage of
-`make gds`. From an empty build folder on a new machine it repeated run 009's
-figures up to detailed routing (0 violations); its ECO, GDS and sign-off were
-not finished at this commit. Bench, coverage and mutant figures come from the
-sign-off run on commit ff335fa.
+logic). Run 011 (`runs/011_equal_feeds.rst`) is the current layout: the
+netlist of runs 009 and 010 on the 2,860 um outline, with the fishbone clock
+network and every clock feed a clkinv_16, routed and streamed by the flow of
+commit fcdc4f1. Its ECO was rejected by the acceptance stage, so the final
+layout is the detailed route as it came. Every routed and sign-off figure below
+is from run 011's sign-off run unless the table says otherwise. Commit af4db86
+changed antenna repair's handling of dont_touch nets after the run, which did
+not arise in it, so `make gds` at a later commit reruns the flow from global
+routing. Bench and coverage figures come from the sign-off run on commit
+ff335fa, mutants from the draw on commit 0c7f257.
+
+Sign-off of run 011, all groups but the function ones: slack, port skew,
+DRC, LVS, antenna, routing, power, IR, equivalence and 15 more pass. Open are
+clock pin slew at tt, data slew at ss, the `rtl` check (a fault of the check)
+and, from the function groups, mutants at 25 of 30.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Transform and demodulation per symbol | 20,160 clk_root cycles | 15,395 (acquisition PRS, largest) | bench `workload`, ff335fa |
 | Viterbi rate | 4.0 clk_half cycles a bit | 2.016 at `ACS_UNITS` = 32 | bench `workload`, ff335fa |
-| Setup, routed, every mode and corner | 0 ns | +0.361 ns (run 008); run 009 on global routes at ss: -0.724 ns on `gap_freq` outputs, -1.98 ns on one scan path that only the flow's SDC times | runs 008, 009 |
-| Hold, routed | 0 ns | run 008: functional met; shift -0.00009 ns and output hold -0.253 ns (6 `prdata` ports) | run 008 |
-| Insertion delay from clk_root | 3.5 ns | run 010 on global routes at ss (late arrival): 3.493 ns at most (clk_half), every domain and the SRAM pins; run 008 routed: 5.46 ns | runs 008, 010 |
-| Skew within a domain | 0.6 ns | run 010 on global routes at ss (late arrival): clk_root 0.851, clk_half 0.835, clk_qtr 0.825, pclk 0.061 ns; run 008 routed: 0.966 ns | runs 008, 010 |
-| Root-half and root-quarter arrival difference | 0.5 ns | run 009 placement estimate: none over at ss or ff; run 008 routed: 490 pairs over at ss | runs 008, 009 |
-| Static IR drop per rail | 3% | 0.54% VPWR, 0.50% VGND (workload, 85.0 mW at tt) | run 008 |
-| Utilization of the L core | 45% at the start | 45.1% at floorplan, 47.8% after global routing | run 009 |
-| Cell count | about 38,000 (estimate) | 95,404 logic cells after synthesis, 114,992 placed after global routing | 676ae43, run 009 |
-| Outline | L, notch 40% x 35%; die at most 8,203,233 um2 | 2,860 x 2,860 um (8,179,600 um2), notch 1,144 x 1,001 um | run 009 |
+| Setup, routed, every mode and corner | 0 ns | +0.398 ns (functional, ss); +2.661 at tt, +3.621 at ff | run 011 |
+| Hold, routed, every mode and corner | 0 ns | +0.009 ns (shift mode at ff, `prdata[7]`); functional +0.062 ns at ff | run 011 |
+| Insertion delay from clk_root | 3.5 ns | 3.238 ns at ss (clk_root), 3.153 ns at the SRAM pins; 1.224 ns at ff | run 011 |
+| Skew within a domain | 0.6 ns | at ss: clk_root 0.597, clk_half 0.359, clk_qtr 0.261, SRAM pins 0.533 ns; at ff 0.226 at most | run 011 |
+| Root-half and root-quarter arrival difference | 0.5 ns | 0.306 ns at most at ss, 0.111 at ff | run 011 |
+| Clock pin slew | 150 ps | 184.65 ps at tt on 246 of 7,514 pins (open) | run 011 |
+| Data slew | 0.75 ns | 831 pins over at ss (open) | run 011 |
+| Static IR drop per rail | 3% | 0.60% VPWR, 0.58% VGND (workload, POWER_FIGURE mW at tt) | run 011 |
+| Utilization of the L core | 45% at the start | 45.1% at floorplan, 47.8% routed | run 011 |
+| Cell count | about 38,000 (estimate) | 95,404 logic cells after synthesis, 115,386 placed after global routing | 676ae43, run 011 |
+| Outline | L, notch 40% x 35%; die at most 8,203,233 um2 | 2,860 x 2,860 um (8,179,600 um2), notch 1,144 x 1,001 um | run 011 |
 | Coverage | 90% lines and branches | 99.0% lines, 98.2% branches | ff335fa |
 | Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 18 of 20 | 0c7f257 |
 
@@ -69,46 +74,39 @@ written). The netlist has 578,828 um2 of cells (98,901 cells, 95,404 logic,
 those registers), the macros no longer decide the outline.
 
 Closed:
-- Outline under the die-area goal (run 009).
+- Outline under the die-area goal (run 009 onwards).
 - The bench passes all nine runs on the RTL in 63 s, coverage is 99.0% of
   lines and 98.2% of branches with nothing excluded, and 18 of 20 control
-  mutants are caught (ff335fa).
-- Clock network on its global routes (runs 009 and 010): insertion within
-  3.5 ns in every domain and at the SRAM pins (3.493 ns at most, late arrival,
-  run 010), pclk leaves within 61 ps of each other.
+  mutants are caught.
+- Clock network on the routed layout (run 011, own clock report on sign-off's
+  SPEF at ss and ff): insertion at most 3.238 ns, skew at most 0.597 ns, no
+  root-half or root-quarter pair over 0.5 ns. Sign-off's port skew passes.
+- Setup and hold, output hold in shift mode included, at every mode and corner
+  (run 011), with no ECO change.
+- Capacitance and port buffers (run 011).
 - Scan: eight chains of 938 and 939 flops stitched by location, seven lockup
-  latches, port buffers on `scan_clk` and `scan_out` (run 009).
-- Hand-off views (`make views`): LEF, Liberty at three corners, netlists, SPEF,
-  resolved SDC and the crossing list, with the abstract held within 0.20 ns of
-  the flat block and four bad cases rejected; built on run 008's database.
-- A timing ECO stage on the routed database (`make eco`): the cause of DRT-1010
-  is found and worked round; on a copy of run 008 it cleared every hold miss.
-- Sign-off groups that passed on run 008: size, structure, equiv, crossings,
-  antenna, placement, grid, lvs, power, parasitics, corners, constrained,
-  exceptions, sdc, routing, macros, gatesim, ir, drc and goals.
+  latches, port buffers on `scan_clk` and `scan_out`.
+- Hand-off views (`make views`) of run 011: LEF, Liberty at three corners,
+  netlists, SPEF, resolved SDC and the crossing list, with the abstract within
+  0.195 ns of the flat block (margin 0.200) and four bad cases rejected. LEF and
+  Liberty are committed in `views/` and compared by every whole sign-off run.
+- A timing ECO stage on the routed database, with an acceptance stage that
+  keeps the routed database when the ECO opens or deepens a miss.
+- Sign-off groups that passed on run 011: size, structure, equiv, antenna,
+  placement, crossings, grid, parasitics, corners, lvs, constrained,
+  exceptions, sdc, drc, routing, power, macros, ir and rebuilt.
 
 Open, each in `signoff/pending` or below:
-- Run 009 is not routed to the end nor signed off at this commit.
-- Clock network: skew 0.83 to 0.85 ns in each functional domain at ss on
-  global routes (late arrival, run 010), and the routed figures are not
-  measured. The latest pins hang on the two tiles nearest the `clk_root` pin,
-  whose short feeds had the smaller clkinv_8. With every feed a clkinv_16 the
-  same placement gave skew 0.48, 0.46 and 0.26 ns and at most 3.07 ns of
-  insertion on global routes (`runs/010_eco_in_flow.rst`); the flow now builds
-  it so, and no run has routed it yet. A second balance on global routes
-  stopped the stage and is not in the flow.
-- Setup at ss on global routes: `gap_freq` outputs -0.72 ns, whose registers
-  sit under late ribs against the mean arrival.
-- Hold in run 008: output hold on six `prdata` ports in shift mode; the new
-  pclk network reaches its registers at 3.04 to 3.10 ns on global routes,
-  after the core's mean of 2.84 ns.
-- Electrical: slew on nets that are constant in every mode, left by
-  hierarchical synthesis. Flat synthesis removes them but missed setup by
-  4.05 ns on the read-data path from `u_arb` into `u_dem.u_sweep` (run 009).
-  Yosys's `opt_hier` in the hierarchical flow (`SYNTH_OPT_HIER`) cut the loads
-  of tie cells from 80 to 20 and the cells from 98,901 to 97,753, but left 28
-  registers without their RTL name against 18 (`u_clk.qtr_phase` and
-  `u_fic.fic_busy` among them), so it is not in the flow yet.
+- Clock pin slew at tt: 184.65 ps on 246 of 7,514 pins against 150, on gate
+  clones with 9 or 10 registers. A smaller `leaf_size` is planned and not run.
+- Data slew at ss: 831 pins. 408 are on two tie nets shared by every clone of
+  a gate with a constant enable, about 240 on constant cones in `u_arb` from
+  hierarchical synthesis, and about 100 on nets that the rejected ECO had
+  resized. Splitting the ties and `opt_hier` were tried and not adopted
+  (`runs/011_equal_feeds.rst`).
+- The ECO's detailed route reroutes most of the clock network's double-rule
+  nets, which moves clock arrivals by up to 0.5 ns, so the ECO cannot be used
+  yet. Neither a FIXED wire type nor lifting the rule around the route cured it.
 - Sign-off's `rtl` check fails on registers that synthesis merged and memory
   words that it widened; this is a fault of the check (a `tool:` row), and
   `equiv` and the gate-level bench stand in.
@@ -116,6 +114,7 @@ Open, each in `signoff/pending` or below:
   unreachable at the ports (`runs/mutants.rst`).
 - The design is 2.5 times its planned cell count at every `ACS_UNITS` setting
   (`runs/synth_sizing.rst`).
+- Release 1.0 is not made, since sign-off is not passed.
 - Known weakness: the null detector loses nulls below about 12 dB SNR while the
   decoder works from about 6 dB.
 - The bench takes 63 s for its nine runs, over the 40 s aim.
