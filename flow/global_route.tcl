@@ -10,6 +10,13 @@ set_dont_use $dont_use_cells
 set_placement_padding -global -left 0 -right 0
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# Every gate clone shares its template's GATE and SCE nets, so one tie cell can drive hundreds of
+# pins (352 in run 011, 15 ns of slew at ss). Each load gets a tie of its own, after the clock
+# stage, since splitting them ahead of its balance changed the balance and the skew.
+repair_tie_fanout -separation 1 sky130_fd_sc_hd__conb_1/HI
+repair_tie_fanout -separation 1 sky130_fd_sc_hd__conb_1/LO
+detailed_placement
+
 # Signals on met1 to met4, clocks on met3 and met4; met5 carries only the supply
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
 # Capacity held back on the lower layers, where pin access crowds

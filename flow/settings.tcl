@@ -44,9 +44,9 @@ set rib_leaves 8
 set trunk_ribs 6
 set short_feed 1000.0
 set long_feed 2500.0
-set leaf_size 10
+set leaf_size 8
 set far_leaf_size 6
-set leaf_span 80.0
+set leaf_span 60.0
 set leaf_margin 0.3
 
 # Routing
