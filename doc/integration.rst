@@ -381,7 +381,9 @@ Open items and known weaknesses
   the port skew pass at every corner. These remain open: the clock pin slew at
   tt (184.65 ps on 246 of 7,514 pins, limit 150), 831 pins over the slew
   limit at ss, and sign-off's ``rtl`` comparison, which fails on a fault of
-  the tool while ``equiv`` and ``gatesim`` stand in for it. Outside that run,
+  the tool while ``equiv`` and ``gatesim`` stand in for it. ``gatesim`` itself
+  timed out on the ``offsets`` run on the final netlist, which simulates 38
+  times slower than the synthesized one, and passed every other run. Outside that run,
   the mutant score is 25 of 30 against a bar of 26, and the synthesized design
   has 95,404 logic cells against the specification's estimate of about 38,000.
 * The clock trees meet their own targets in run 011, with little to spare. On

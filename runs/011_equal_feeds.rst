@@ -76,7 +76,7 @@ Sign-off
 --------
 
 ``signoff run --only`` with every layout and timing group, on the final layout
-(84 minutes at ``-j 12``)::
+(2 hours 3 minutes at ``-j 12``, most of it in ``gatesim``)::
 
     PASS  size, structure, equiv, antenna, placement, crossings, grid, parasitics
     PASS  corners, lvs, constrained, exceptions, sdc, drc, routing, power, macros, ir
@@ -89,6 +89,9 @@ Sign-off
     OPEN  electrical   13 of 19 items passed
             fail slew/func/ss_100C_1v60: 831 pins over; worst ANTENNA_904/DIODE 14.95 ns (at most 0.75)
     OPEN  rtl          3 of 6 items passed
+    FAIL  gatesim      17 of 18 items passed
+            fail final/test=offsets: fails from seed1, seed2, seed3, ones: no verdict after 20 minutes
+    figures: ... power_mw=93.651 ... setup_slack_ns=0.39803 hold_slack_ns=0.009404
 
 Setup, hold, output hold in shift mode and port skew now pass at every corner,
 so three pending rows came out. Capacitance and port buffers pass as well.
@@ -169,6 +172,16 @@ Yosys's ``opt_hier`` with a wrapper that keeps every register's name
 97,584 and the tie loads from 81 to 22. But the pins over the slew limit after
 repair fell only from 977 to 864, since the u_arb cone and the clone ties
 stay, so it is not adopted.
+
+The gate-level bench on the final netlist ran out of time on ``offsets``. The
+final netlist simulates at 12 us of design time a second against 456 us for the
+synthesized one (``core_reset`` took 508 s against 13.5 s), so ``offsets``,
+148 s on the synthesized netlist, would need well over an hour. Every other run
+passed on both netlists. Run 008's final netlist passed the same bench, so the
+slowdown came with the fishbone network, but we have not measured its cause.
+The ``goals`` errors are those of a run without the bench, which measures the
+cycle figures. The power figure and the drop (0.60% VPWR, 0.58% VGND) are
+for the workload at tt.
 
 The ``rtl`` check gave the same result as in run 008 with signoff 1.6d (929 of
 7,353 registers and 70 SRAM inputs differ, ``res_phase`` among the outputs).

@@ -35,10 +35,13 @@ not arise in it, so `make gds` at a later commit reruns the flow from global
 routing. Bench and coverage figures come from the sign-off run on commit
 ff335fa, mutants from the draw on commit 0c7f257.
 
-Sign-off of run 011, all groups but the function ones: slack, port skew,
-DRC, LVS, antenna, routing, power, IR, equivalence and 15 more pass. Open are
-clock pin slew at tt, data slew at ss, the `rtl` check (a fault of the check)
-and, from the function groups, mutants at 25 of 30.
+Sign-off of run 011, all groups but lock, design, bench, coverage and
+mutants: slack, port skew, DRC, LVS, antenna, routing, power, IR, equivalence
+and 10 more pass. Open are clock pin slew at tt, data slew at ss, the
+gate-level bench's `offsets` run on the final netlist (time-out), the `rtl`
+check (a fault of the check) and, from the function groups, mutants at 25 of
+30. `runs/signoff.csv` still holds run 008's figures, since this run was not
+recorded.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -51,7 +54,7 @@ and, from the function groups, mutants at 25 of 30.
 | Root-half and root-quarter arrival difference | 0.5 ns | 0.306 ns at most at ss, 0.111 at ff | run 011 |
 | Clock pin slew | 150 ps | 184.65 ps at tt on 246 of 7,514 pins (open) | run 011 |
 | Data slew | 0.75 ns | 831 pins over at ss (open) | run 011 |
-| Static IR drop per rail | 3% | 0.60% VPWR, 0.58% VGND (workload, POWER_FIGURE mW at tt) | run 011 |
+| Static IR drop per rail | 3% | 0.60% VPWR, 0.58% VGND (workload, 93.7 mW at tt) | run 011 |
 | Utilization of the L core | 45% at the start | 45.1% at floorplan, 47.8% routed | run 011 |
 | Cell count | about 38,000 (estimate) | 95,404 logic cells after synthesis, 115,386 placed after global routing | 676ae43, run 011 |
 | Outline | L, notch 40% x 35%; die at most 8,203,233 um2 | 2,860 x 2,860 um (8,179,600 um2), notch 1,144 x 1,001 um | run 011 |
@@ -107,6 +110,9 @@ Open, each in `signoff/pending` or below:
 - The ECO's detailed route reroutes most of the clock network's double-rule
   nets, which moves clock arrivals by up to 0.5 ns, so the ECO cannot be used
   yet. Neither a FIXED wire type nor lifting the rule around the route cured it.
+- Gate-level bench on the final netlist: `offsets` gave no verdict within
+  20 minutes from all four starts, since the final netlist simulates 38 times
+  slower than the synthesized one (run 011). Every other run passes on both.
 - Sign-off's `rtl` check fails on registers that synthesis merged and memory
   words that it widened; this is a fault of the check (a `tool:` row), and
   `equiv` and the gate-level bench stand in.
