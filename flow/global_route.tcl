@@ -61,17 +61,29 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_hold.rpt
 
 # Antennas, with margin for the detailed router's detours
-# The SRAM pin nets are dont_touch, and a diode on one of them would stop the repair (ODB-0373)
+# The SRAM pin nets are dont_touch, and a diode on one of them would stop the repair (ODB-0373).
+# The clock network's double rule is lifted too: with it, rerouting a rib net after its diode
+# stopped the router with GRT-0183 (heap underflow). The detailed router still sees the rule.
 set held_nets {}
+set ruled_nets {}
 foreach net [[ord::get_db_block] getNets] {
     if {[$net isDoNotTouch]} {
         $net setDoNotTouch 0
         lappend held_nets $net
     }
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+        $net setNonDefaultRule NULL
+        lappend ruled_nets [list $net $rule]
+    }
 }
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 foreach net $held_nets {
     $net setDoNotTouch 1
+}
+foreach entry $ruled_nets {
+    lassign $entry net rule
+    $net setNonDefaultRule $rule
 }
 check_placement -verbose
 check_antennas -report_file $reports/5_1_antennas.txt

@@ -25,6 +25,7 @@ Run                             Cells        Stage reached     WNS ns    TNS ns 
 009_clock_network               98,901       GDS               -0.724    -1.388    +0.251    0         0        7.035
 010_eco_in_flow                 98,901       detailed route    -0.723    -1.367    +0.206    0         0        7.035
 011_equal_feeds                 98,901       GDS, sign-off     +0.398    0.000     +0.009    0         0        7.035
+012_small_leaves                98,901       global route      -0.823    -1.629    +0.397    0         not run  7.035
 ==============================  ===========  ================  ========  ========  ========  ========  =======  ==========
 
 Cells are those of the synthesized netlist. The die area is the L: the square less
@@ -57,6 +58,10 @@ Run 011 is run 010 with every clock feed a clkinv_16, routed and streamed, and
 its figures are sign-off's again. Its ECO was rejected by the acceptance stage,
 so the final layout is the detailed route. It routed 115,386 cells on 47.8% of
 the L core with 4.49 m of wire.
+
+Run 012 has clock leaves of at most 8 registers and a tie cell for every tie
+load. Its figures are the flow's own on global routes at ss, where both setup
+misses are scan paths that only the flow's SDC times.
 
 Two more records cover work outside the flow's stages. ``synth_sizing.rst``
 gives the cell counts at each ``ACS_UNITS`` setting and the choice of 32, and

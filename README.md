@@ -29,10 +29,14 @@ netlist of runs 009 and 010 on the 2,860 um outline, with the fishbone clock
 network and every clock feed a clkinv_16, routed and streamed by the flow of
 commit fcdc4f1. Its ECO was rejected by the acceptance stage, so the final
 layout is the detailed route as it came. Every routed and sign-off figure below
-is from run 011's sign-off run unless the table says otherwise. Commit af4db86
-changed antenna repair's handling of dont_touch nets after the run, which did
-not arise in it, so `make gds` at a later commit reruns the flow from global
-routing. Bench and coverage figures come from the sign-off run on commit
+is from run 011's sign-off run unless the table says otherwise. Later commits change
+the flow after that run: antenna repair lifts dont_touch and the clock
+network's double rule while it runs (af4db86 and the commit that records run
+012), gate clones take at most 8 registers within 60 um, and every tie load
+gets its own tie cell at global routing (2386885). Run 012
+(`runs/012_small_leaves.rst`) is that flow. At this commit it has reached
+detailed routing, with clk_half skew on global routes down from 0.463 to
+0.385 ns, and none of its figures stand in the table below. Bench and coverage figures come from the sign-off run on commit
 ff335fa, mutants from the draw on commit 0c7f257.
 
 Sign-off of run 011, all groups but lock, design, bench, coverage and
