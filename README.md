@@ -162,8 +162,9 @@ the sign-off command, which judges the design and is configured in
 | `make flow` | synthesis, floorplan, power grid and placement into `build/flow` |
 | `make gds` | the back end after placement: scan, clock network and hold, global routing with repair and hold, detailed routing, the timing ECO on the routed database, fill, and the GDS |
 | `make eco` | the flow up to the timing ECO on the routed database (`flow/eco.mk`), which `make gds` also runs |
-| `make views` | the hand-off views into `build/handoff` (`flow/views.mk`) |
-| `make signoff` | everything from a clean checkout to the GDS, then `signoff run signoff/updraft_bgs.toml` and the own checks on the routed layout (`make final_checks`) |
+| `make views` | sign-off's extraction of the routed layout (`signoff run --only parasitics`), then the hand-off views into `build/handoff` (`flow/views.mk`) |
+| `make publish_views` | the views, with the LEF and Liberty abstracts copied into `views/` for a commit |
+| `make signoff` | everything from a clean checkout to the GDS and the views, then `signoff run signoff/updraft_bgs.toml` and the own checks on the routed layout (`make final_checks`) |
 | `make check` | the project's own checks and their bad cases |
 | `python3 model/test_model.py` | the reference model's self-check |
 | `tests/unit/run_xfm.sh` (and the others) | one unit bench |
