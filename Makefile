@@ -18,13 +18,13 @@ check: check_floorplan check_floorplan_bad check_four_state check_four_state_bad
 # Hand-off views of the routed block (flow/views.mk), on sign-off's own extraction of the layout
 EXTRACT_OUT := build/signoff/extract
 
-$(EXTRACT_OUT)/done: $(RESULTS)/final.odb $(RESULTS)/final.gds
-	@mkdir -p $(dir $(EXTRACT_OUT))
+$(EXTRACT_OUT).done: $(RESULTS)/final.odb $(RESULTS)/final.gds
+	@rm -rf $(EXTRACT_OUT) && mkdir -p $(dir $(EXTRACT_OUT))
 	signoff run signoff/updraft_bgs.toml --only parasitics --out $(EXTRACT_OUT) > $(EXTRACT_OUT).log 2>&1 || \
 	    { tail -n 20 $(EXTRACT_OUT).log; exit 1; }
 	touch $@
 
-views: $(EXTRACT_OUT)/done
+views: $(EXTRACT_OUT).done
 	$(MAKE) --no-print-directory handoff
 
 # The LEF and Liberty abstracts are committed, and every whole sign-off run compares them with the build

@@ -1,6 +1,9 @@
 include = "signoff/updraft_bgs.limits.toml"
 design = "design.json"
-patience = 4
+# The final netlist simulates about 40 times slower than the synthesized one. Verilator makes every
+# clock leaf and gate clone a trigger of its own and samples the registers behind it in its active
+# region, so the gate-level offsets run took 92 minutes alone on the run 011 netlist.
+patience = 32
 
 [files]
 synth = "build/flow/results/1_synth.v"
