@@ -111,7 +111,7 @@ $(HANDOFF_CHECKS)/abstract_%.log: $(HANDOFF_OUT)/updraft_bgs_%.lib $(HANDOFF_OUT
                                   $(HANDOFF_OUT)/updraft_bgs_func_%.sdc scripts/check_abstract.tcl
 	@mkdir -p $(dir $@)
 	@ABSTRACT_CORNER=$* ABSTRACT_LIB=$< ABSTRACT_SDC=$(HANDOFF_OUT)/updraft_bgs_abstract_$*.sdc \
-	    ABSTRACT_PORTS=$(HANDOFF_WORK)/ports_func_$*_replay.tsv ABSTRACT_LATENCY=$(HANDOFF_WORK)/latency_$*.tsv \
+	    ABSTRACT_PORTS=$(HANDOFF_WORK)/ports_func_$*_no_crpr.tsv ABSTRACT_LATENCY=$(HANDOFF_WORK)/latency_$*.tsv \
 	    ABSTRACT_OUT=$(HANDOFF_CHECKS)/abstract_$* ABSTRACT_MARGIN=$(ABSTRACT_MARGIN) \
 	    sta -no_init -no_splash -exit scripts/check_abstract.tcl > $@.tmp 2>&1; status=$$?; \
 	grep -E "^(FAIL|clk_root|pclk|[0-9]+ port checks|check_abstract)" $@.tmp; \
@@ -126,7 +126,7 @@ handoff_check_bad: $(HANDOFF_WORK)/resolved_func_ss_100C_1v60.sdc $(HANDOFF_OUT)
 	    > $(HANDOFF_CHECKS)/abstract_bad/updraft_bgs_ss_100C_1v60.lib
 	@if ABSTRACT_CORNER=ss_100C_1v60 ABSTRACT_LIB=$(HANDOFF_CHECKS)/abstract_bad/updraft_bgs_ss_100C_1v60.lib \
 	    ABSTRACT_SDC=$(HANDOFF_OUT)/updraft_bgs_abstract_ss_100C_1v60.sdc \
-	    ABSTRACT_PORTS=$(HANDOFF_WORK)/ports_func_ss_100C_1v60_replay.tsv ABSTRACT_LATENCY=$(HANDOFF_WORK)/latency_ss_100C_1v60.tsv \
+	    ABSTRACT_PORTS=$(HANDOFF_WORK)/ports_func_ss_100C_1v60_no_crpr.tsv ABSTRACT_LATENCY=$(HANDOFF_WORK)/latency_ss_100C_1v60.tsv \
 	    ABSTRACT_OUT=$(HANDOFF_CHECKS)/abstract_bad ABSTRACT_MARGIN=$(ABSTRACT_MARGIN) \
 	    sta -no_init -no_splash -exit scripts/check_abstract.tcl > $(HANDOFF_CHECKS)/abstract_bad/check.log 2>&1; then \
 	    echo "check_abstract accepted the ff abstract at ss"; exit 1; fi

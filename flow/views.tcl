@@ -300,6 +300,13 @@ if {$task eq "resolve"} {
     # over VIEWS_CREDIT
     write_port_slacks $out/ports_${tag}_replay.tsv
     set found [slack_table $out/ports_${tag}_replay.tsv]
+
+    # The Liberty abstract has no clock path inside the block, so it never earns the credit of
+    # a path that a register shares with a divided clock's source (0.197 ns at ss in run 012).
+    # check_abstract compares it with these slacks, taken without that credit.
+    set sta_crpr_enabled 0
+    write_port_slacks $out/ports_${tag}_no_crpr.tsv
+    set sta_crpr_enabled 1
     set credit [setting VIEWS_CREDIT 0.150]
     set differ 0
     set largest 0.0
