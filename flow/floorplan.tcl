@@ -1,7 +1,7 @@
 # Floorplan: L-shaped outline, rows, tracks, taps, SRAMs, pins and blockages
 source [file join [file dirname [info script]] setup.tcl]
 
-read_verilog $build/results/1_synth.v
+read_verilog $build/results/1_netlist.v
 link_design updraft_bgs
 read_sdc constraints/updraft_bgs.sdc
 

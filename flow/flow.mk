@@ -14,6 +14,7 @@ SC_TT_LIB := $(FLOW_HOME)/platforms/sky130hd/lib/sky130_fd_sc_hd__tt_025C_1v80.l
 SETUP := flow/setup.tcl flow/settings.tcl
 RESULTS := $(FLOW_BUILD)/results
 NETLIST := $(RESULTS)/1_synth.v
+PLACE_NETLIST := $(RESULTS)/1_netlist.v
 ORFS_RESULTS := $(abspath $(FLOW_BUILD))/orfs/results/sky130hd/updraft_bgs/base
 ORFS_REPORTS := $(abspath $(FLOW_BUILD))/orfs/reports/sky130hd/updraft_bgs/base
 
@@ -56,16 +57,18 @@ synth: sram_views
 	    do-yosys-canonicalize do-yosys)
 
 netlist: synth
-	$(call stage,netlist,$(SETUP) flow/flatten.tcl flow/synth_report.tcl $(ORFS_RESULTS)/1_2_yosys.v,\
+	$(call stage,netlist,$(SETUP) flow/flatten.tcl flow/constants.tcl flow/constants.py flow/synth_report.tcl $(ORFS_RESULTS)/1_2_yosys.v,\
 	  mkdir -p $(RESULTS) $(FLOW_BUILD)/reports && \
 	  ORFS_NETLIST=$(ORFS_RESULTS)/1_2_yosys.v FLAT_NETLIST=$(NETLIST) \
 	    LIBERTY_FILES="$(SC_TT_LIB) $(filter %.lib,$(VIEWS))" yosys -q -c flow/flatten.tcl && \
+	  FLAT_NETLIST=$(NETLIST) CONST_NETLIST=$(PLACE_NETLIST) CONST_REPORT=$(FLOW_BUILD)/reports/constants.txt \
+	    LIBERTY_FILES="$(SC_TT_LIB) $(filter %.lib,$(VIEWS))" yosys -q -c flow/constants.tcl && \
 	  cp $(ORFS_REPORTS)/synth_stat.txt $(FLOW_BUILD)/reports/synth_stat.txt && \
 	  $(OPENROAD) flow/synth_report.tcl)
 
 # Floorplan, power grid and placement. The flow in CI ends at global placement.
 floorplan: netlist
-	$(call stage,floorplan,$(SETUP) flow/floorplan.tcl $(SDC) $(NETLIST) $(VIEWS),$(OPENROAD) flow/floorplan.tcl)
+	$(call stage,floorplan,$(SETUP) flow/floorplan.tcl $(SDC) $(PLACE_NETLIST) $(VIEWS),$(OPENROAD) flow/floorplan.tcl)
 
 pdn: floorplan
 	$(call stage,pdn,$(SETUP) flow/pdn.tcl $(RESULTS)/2_floorplan.odb,$(OPENROAD) flow/pdn.tcl)
