@@ -1,10 +1,7 @@
 #!/usr/bin/env python3
-"""Constant propagation across the flattened netlist, between mapped cells."""
-# Hierarchical synthesis maps each module on its own, so a module input tied at its parent keeps
-# its cone of gates, whose constant outputs can drive dozens of loads. repair_design skips such
-# nets and they break the slew limit. Every combinational output that is constant for the tie
-# cells' values is replaced by the constant, and gates left without loads are removed.
-# Registers, latches, clock cells and the SRAMs are kept as they are.
+"""Constant propagation across the flattened netlist, between mapped cells"""
+# Hierarchical synthesis leaves the cone behind a tied module input, and repair_design skips
+# its constant nets however many loads they have. Registers, latches and clock cells are kept.
 
 import json
 import re

@@ -60,6 +60,14 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_hold.rpt
 
+# Slew again after the setup and hold changes. In run 012 the ECO on extracted parasitics still
+# found 36 nets within 10% of the limit, after a first repair here with a margin of 20%.
+estimate_parasitics -global_routing
+repair_design -slew_margin 30 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_slew.rpt
+
 # Antennas, with margin for the detailed router's detours
 # The SRAM pin nets are dont_touch, and a diode on one of them would stop the repair (ODB-0373).
 # The clock network's double rule is lifted too: with it, rerouting a rib net after its diode
