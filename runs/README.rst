@@ -25,7 +25,9 @@ Run                             Cells        Stage reached     WNS ns    TNS ns 
 009_clock_network               98,901       GDS               -0.724    -1.388    +0.251    0         0        7.035
 010_eco_in_flow                 98,901       detailed route    -0.723    -1.367    +0.206    0         0        7.035
 011_equal_feeds                 98,901       GDS, sign-off     +0.398    0.000     +0.009    0         0        7.035
-012_small_leaves                98,901       global route      -0.823    -1.629    +0.397    0         not run  7.035
+012_small_leaves                98,901       GDS, sign-off     +0.511    0.000     +0.002    0         0        7.035
+013_constants                   98,901       GDS, sign-off     +0.384    0.000     +0.030    0         0        7.035
+014_six_register_leaves         98,901       detailed route    +0.543    0.000     -0.061    0         0        7.035
 ==============================  ===========  ================  ========  ========  ========  ========  =======  ==========
 
 Cells are those of the synthesized netlist. The die area is the L: the square less
@@ -58,6 +60,22 @@ Run 011 is run 010 with every clock feed a clkinv_16, routed and streamed, and
 its figures are sign-off's again. Its ECO was rejected by the acceptance stage,
 so the final layout is the detailed route. It routed 115,386 cells on 47.8% of
 the L core with 4.49 m of wire.
+
+Run 012 has clock leaves of at most 8 registers and a tie cell for every tie
+load, and its figures come from a whole sign-off run (commit 7455ecd). It
+routed 115,765 cells on 47.9% of the L core with 4.48 m of wire; its hold
+figure is output hold of ``prdata[7]`` in shift mode at ff.
+
+Run 013 adds constant propagation in the netlist stage and a second slew
+repair at global routing. Its figures are sign-off's from the layout and
+timing groups (``rtl`` and ``gatesim`` were not run). It routed 115,773 cells
+on 47.9% of the L core with 4.47 m of wire; its synthesized netlist is run
+012's, 538 cells of which the new step removes before the floorplan.
+
+Run 014 is run 013 with leaves of 6 registers and clones balanced to within
+0.2 ns. Its figures are the ECO's own on extracted parasitics of the routed
+database, since the ECO stage stopped on a placement check and the run has no
+final layout. Its settings were not adopted.
 
 Run 012 has clock leaves of at most 8 registers and a tie cell for every tie
 load. Its figures are the flow's own on global routes at ss, where both setup

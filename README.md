@@ -8,9 +8,9 @@ in the next, reads the ensemble ID and grades the link, and streams a record to
 service following. It is one flat block, `updraft_bgs`, in sky130hd with ten
 OpenRAM SRAMs, running at 81.92 MHz with on-block 40.96 and 20.48 MHz clocks.
 
-![layout of run 011](runs/layout_011.png)
+![layout of run 012](runs/layout_012.png)
 
-The final layout of run 011: SRAMs in blue with their orientation, registers
+The final layout of run 012: SRAMs in blue with their orientation, registers
 in red, other cells in grey, and the clock network drawn as straight lines from
 each driver to its loads. The feeds fan out from the gate row at the `clk_root`
 pin (bottom centre) to five spines, whose ribs carry the cloned clock gates.
@@ -24,46 +24,46 @@ in [doc/integration.rst](doc/integration.rst).
 
 **The design is not signed off.** The RTL is complete at full size and frozen
 (commit 791cb2b; commit 676ae43 rewrites one line for Icarus with the same
-logic). Run 011 (`runs/011_equal_feeds.rst`) is the current layout: the
-netlist of runs 009 and 010 on the 2,860 um outline, with the fishbone clock
-network and every clock feed a clkinv_16, routed and streamed by the flow of
-commit fcdc4f1. Its ECO was rejected by the acceptance stage, so the final
-layout is the detailed route as it came. Every routed and sign-off figure below
-is from run 011's sign-off run unless the table says otherwise. Later commits change
-the flow after that run: antenna repair lifts dont_touch and the clock
-network's double rule while it runs (af4db86 and the commit that records run
-012), gate clones take at most 8 registers within 60 um, and every tie load
-gets its own tie cell at global routing (2386885). Run 012
-(`runs/012_small_leaves.rst`) is that flow. At this commit it has reached
-detailed routing, with clk_half skew on global routes down from 0.463 to
-0.385 ns, and none of its figures stand in the table below. Bench and coverage figures come from the sign-off run on commit
-ff335fa, mutants from the draw on commit 0c7f257.
+logic). The flow at this commit builds run 013's layout
+(`runs/013_constants.rst`): the netlist of runs 009 to 012 on the 2,860 um
+outline, with constants propagated across the former module boundaries, clock
+leaves of at most 8 registers, a tie cell for every tie load and a second slew
+repair after hold. Run 013 was signed off in the layout and timing groups, and
+the committed views in `views/` are its own. The last whole sign-off run is
+that of run 012 (`runs/012_small_leaves.rst`, the same flow without the two
+newest changes) at commit 7455ecd, recorded in `runs/signoff.csv`. Every
+figure in the table is from that run unless the table says otherwise. In both
+runs the ECO was rejected by the acceptance stage, so the final layout is the
+detailed route. A run with leaves of 6 registers and a tighter clone balance
+(run 014, `runs/014_six_register_leaves.rst`) widened the skew and was not
+adopted.
 
-Sign-off of run 011, all groups but lock, design, bench, coverage and
-mutants: slack, port skew, DRC, LVS, antenna, routing, power, IR, equivalence
-and 10 more pass. Open are clock pin slew at tt, data slew at ss, the
-gate-level bench's `offsets` run on the final netlist (time-out), the `rtl`
-check (a fault of the check) and, from the function groups, mutants at 25 of
-30. `runs/signoff.csv` still holds run 008's figures, since this run was not
-recorded.
+The whole sign-off run on run 012 took 3 hours 31 minutes at `-j 10` and
+passed 25 groups, among them slack, drc, lvs, antenna, power, ir, equiv and
+the gate-level bench, which passed every run on the final netlist from all
+four starts, `offsets` included. Its verdict was FAIL only because the pending
+row for that `offsets` run, which had timed out in run 011, was still listed.
+The row is removed at this commit. Open are `clocks` (pin slew at tt),
+`electrical` (slew at ss), `rtl` (a fault of the check) and `mutants`
+(25 of 30).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Transform and demodulation per symbol | 20,160 clk_root cycles | 15,395 (acquisition PRS, largest) | bench `workload`, ff335fa |
-| Viterbi rate | 4.0 clk_half cycles a bit | 2.016 at `ACS_UNITS` = 32 | bench `workload`, ff335fa |
-| Setup, routed, every mode and corner | 0 ns | +0.398 ns (functional, ss); +2.661 at tt, +3.621 at ff | run 011 |
-| Hold, routed, every mode and corner | 0 ns | +0.009 ns (shift mode at ff, `prdata[7]`); functional +0.062 ns at ff | run 011 |
-| Insertion delay from clk_root | 3.5 ns | 3.238 ns at ss (clk_root), 3.153 ns at the SRAM pins; 1.224 ns at ff | run 011 |
-| Skew within a domain | 0.6 ns | at ss: clk_root 0.597, clk_half 0.359, clk_qtr 0.261, SRAM pins 0.533 ns; at ff 0.226 at most | run 011 |
-| Root-half and root-quarter arrival difference | 0.5 ns | 0.306 ns at most at ss, 0.111 at ff | run 011 |
-| Clock pin slew | 150 ps | 184.65 ps at tt on 246 of 7,514 pins (open) | run 011 |
-| Data slew | 0.75 ns | 831 pins over at ss (open) | run 011 |
-| Static IR drop per rail | 3% | 0.60% VPWR, 0.58% VGND (workload, 93.7 mW at tt) | run 011 |
-| Utilization of the L core | 45% at the start | 45.1% at floorplan, 47.8% routed | run 011 |
-| Cell count | about 38,000 (estimate) | 95,404 logic cells after synthesis, 115,386 placed after global routing | 676ae43, run 011 |
-| Outline | L, notch 40% x 35%; die at most 8,203,233 um2 | 2,860 x 2,860 um (8,179,600 um2), notch 1,144 x 1,001 um | run 011 |
-| Coverage | 90% lines and branches | 99.0% lines, 98.2% branches | ff335fa |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 18 of 20 | 0c7f257 |
+| Transform and demodulation per symbol | 20,160 clk_root cycles | 15,395 (acquisition PRS, largest) | bench `workload`, 7455ecd |
+| Viterbi rate | 4.0 clk_half cycles a bit | 2.016 at `ACS_UNITS` = 32 | bench `workload`, 7455ecd |
+| Setup, routed, every mode and corner | 0 ns | +0.511 ns (functional, ss); +2.729 at tt, +3.657 at ff | run 012 |
+| Hold, routed, every mode and corner | 0 ns | +0.002 ns (output hold of `prdata[7]` in shift mode at ff); functional +0.008 ns at ff | run 012 |
+| Insertion delay from clk_root | 3.5 ns | 3.241 ns at ss (clk_half), 3.106 ns at the SRAM pins; 1.214 ns at ff | run 012 |
+| Skew within a domain | 0.6 ns | at ss: clk_root 0.598, clk_half 0.604 (open), clk_qtr 0.380, SRAM pins 0.472 ns; at ff 0.240 at most | run 012 |
+| Root-half and root-quarter arrival difference | 0.5 ns | 0.559 ns at ss on one pair into surv_bank1's clock (open) | run 012 |
+| Clock pin slew | 150 ps | 169.19 ps at tt on 48 of 7,514 pins (open); 162.13 ps on 64 in run 013 | run 012 |
+| Data slew | 0.75 ns | 375 pins over at ss (open); 231 at ss and none at tt and ff in run 013 | run 012 |
+| Static IR drop per rail | 3% | 0.61% VPWR, 0.59% VGND (workload, 95.4 mW at tt) | run 012 |
+| Utilization of the L core | 45% at the start | 45.1% at floorplan, 47.9% routed | run 012 |
+| Cell count | about 38,000 (estimate) | 95,404 logic cells after synthesis, 115,765 placed after global routing | 676ae43, run 012 |
+| Outline | L, notch 40% x 35%; die at most 8,203,233 um2 | 2,860 x 2,860 um (8,179,600 um2), notch 1,144 x 1,001 um | run 012 |
+| Coverage | 90% lines and branches | 99.0% lines, 98.2% branches | 7455ecd |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 18 of 20 | 7455ecd |
 
 ### Freeze figures (commit 791cb2b)
 
@@ -82,41 +82,48 @@ those registers), the macros no longer decide the outline.
 
 Closed:
 - Outline under the die-area goal (run 009 onwards).
-- The bench passes all nine runs on the RTL in 63 s, coverage is 99.0% of
-  lines and 98.2% of branches with nothing excluded, and 18 of 20 control
-  mutants are caught.
-- Clock network on the routed layout (run 011, own clock report on sign-off's
-  SPEF at ss and ff): insertion at most 3.238 ns, skew at most 0.597 ns, no
-  root-half or root-quarter pair over 0.5 ns. Sign-off's port skew passes.
+- The bench passes all nine runs on the RTL, coverage is 99.0% of lines and 98.2% of branches with
+  nothing excluded, and 18 of 20 control mutants are caught.
 - Setup and hold, output hold in shift mode included, at every mode and corner
-  (run 011), with no ECO change.
-- Capacitance and port buffers (run 011).
+  (runs 011, 012 and 013), with no ECO change.
+- Clock insertion within 3.5 ns at ss and ff in runs 011 to 013, and sign-off's
+  port skew.
+- Capacitance, fanout and port buffers (runs 011 to 013). Data slew at tt and
+  ff (run 013).
 - Scan: eight chains of 938 and 939 flops stitched by location, seven lockup
   latches, port buffers on `scan_clk` and `scan_out`.
-- Hand-off views (`make views`) of run 011: LEF, Liberty at three corners,
-  netlists, SPEF, resolved SDC and the crossing list, with the abstract within
-  0.195 ns of the flat block (margin 0.200) and four bad cases rejected. LEF and
-  Liberty are committed in `views/` and compared by every whole sign-off run.
+- Hand-off views (`make views`) of run 013: LEF, Liberty at three corners,
+  netlists, SPEF, resolved SDC and the crossing list. The abstract is within
+  0.148 ns of the routed block (margin 0.200) once the block's clock
+  reconvergence credit, which a Liberty abstract cannot carry, is left out of
+  the comparison; four bad cases are rejected. LEF and Liberty are committed
+  in `views/` and compared by every whole sign-off run.
 - A timing ECO stage on the routed database, with an acceptance stage that
   keeps the routed database when the ECO opens or deepens a miss.
-- Sign-off groups that passed on run 011: size, structure, equiv, antenna,
-  placement, crossings, grid, parasitics, corners, lvs, constrained,
-  exceptions, sdc, drc, routing, power, macros, ir and rebuilt.
+- Constants propagated across the former module boundaries in the netlist
+  stage, proved by sign-off's `equiv` (run 013).
+- The gate-level bench on the synthesized and the final netlist, every run
+  from all four starts (run 012, with patience 32 since the final netlist
+  simulates about 40 times slower than the synthesized one).
+- Sign-off groups that passed on run 012: size, structure, equiv, bench,
+  coverage, gatesim, crossings, grid, placement, antenna, parasitics, slack,
+  corners, lvs, exceptions, constrained, sdc, drc, routing, power, macros, ir,
+  rebuilt, design and goals.
 
 Open, each in `signoff/pending` or below:
-- Clock pin slew at tt: 184.65 ps on 246 of 7,514 pins against 150, on gate
-  clones with 9 or 10 registers. A smaller `leaf_size` is planned and not run.
-- Data slew at ss: 831 pins. 408 are on two tie nets shared by every clone of
-  a gate with a constant enable, about 240 on constant cones in `u_arb` from
-  hierarchical synthesis, and about 100 on nets that the rejected ECO had
-  resized. Splitting the ties and `opt_hier` were tried and not adopted
-  (`runs/011_equal_feeds.rst`).
+- Clock pin slew at tt: 169.19 ps on 48 of 7,514 pins against 150 (run 012),
+  on clones of 8 registers and rib inverters with 8 to 15 loads.
+- Data slew at ss: 375 pins in run 012, nearly all on constant cones in
+  `u_arb`. Run 013's constant propagation and second slew repair left 231,
+  198 of them antenna diodes on 16 long single-load nets, and passed at tt and
+  ff.
+- The clock trees' own targets miss by a little on extracted parasitics:
+  clk_half skew 0.604 ns and one root-half pair at 0.559 ns (run 012),
+  clk_root skew 0.650 ns (run 013), against 0.6 and 0.5. The global routes give
+  0.15 to 0.22 ns less.
 - The ECO's detailed route reroutes most of the clock network's double-rule
-  nets, which moves clock arrivals by up to 0.5 ns, so the ECO cannot be used
-  yet. Neither a FIXED wire type nor lifting the rule around the route cured it.
-- Gate-level bench on the final netlist: `offsets` gave no verdict within
-  20 minutes from all four starts, since the final netlist simulates 38 times
-  slower than the synthesized one (run 011). Every other run passes on both.
+  nets, which moves clock arrivals by up to 0.5 ns, so the ECO was rejected in
+  runs 011 to 013.
 - Sign-off's `rtl` check fails on registers that synthesis merged and memory
   words that it widened; this is a fault of the check (a `tool:` row), and
   `equiv` and the gate-level bench stand in.
@@ -124,10 +131,12 @@ Open, each in `signoff/pending` or below:
   unreachable at the ports (`runs/mutants.rst`).
 - The design is 2.5 times its planned cell count at every `ACS_UNITS` setting
   (`runs/synth_sizing.rst`).
+- The Liberty abstract's `pclk` insertion is 0.11 ns short of the routed
+  block's at ss, so APB port hold reads up to 0.148 ns optimistic through it.
 - Release 1.0 is not made, since sign-off is not passed.
 - Known weakness: the null detector loses nulls below about 12 dB SNR while the
   decoder works from about 6 dB.
-- The bench takes 63 s for its nine runs, over the 40 s aim.
+- The bench takes 70 s for its nine runs, over the 40 s aim.
 
 ## Layout of the repository
 
@@ -164,7 +173,7 @@ the sign-off command, which judges the design and is configured in
 | `make eco` | the flow up to the timing ECO on the routed database (`flow/eco.mk`), which `make gds` also runs |
 | `make views` | sign-off's extraction of the routed layout (`signoff run --only parasitics`), then the hand-off views into `build/handoff` (`flow/views.mk`) |
 | `make publish_views` | the views, with the LEF and Liberty abstracts copied into `views/` for a commit |
-| `make signoff` | everything from a clean checkout to the GDS and the views, then `signoff run signoff/updraft_bgs.toml` and the own checks on the routed layout (`make final_checks`) |
+| `make signoff` | everything from a clean checkout to the GDS and the views, then `signoff run signoff/updraft_bgs.toml` and the own checks on the routed layout (`make final_checks`). The whole sign-off run of run 012 took 3 hours 31 minutes at `-j 10`, most of it the gate-level bench on the final netlist |
 | `make check` | the project's own checks and their bad cases |
 | `python3 model/test_model.py` | the reference model's self-check |
 | `tests/unit/run_xfm.sh` (and the others) | one unit bench |
