@@ -97,5 +97,6 @@ Wire length                                 4.48 m               4.47 m
 
 The hand-off views of this layout are the committed ones. Their abstract is
 within 0.148 ns of the routed block at ss (``pwrite`` hold), 0.064 at tt and
-0.049 at ff, and the four bad cases are rejected. Not run on this layout:
-``gatesim`` and ``rtl``.
+0.049 at ff, and the four bad cases are rejected. The scan shift check
+(8 chains, 7,507 flops) and the four-state check passed on the final netlist.
+Not run on this layout: ``gatesim`` and ``rtl``.
