@@ -9,6 +9,8 @@
 # inverters and one gate whatever its domain.
 
 set clock_network_cells 0
+# Leaf clusters span at most leaf_band (um) in y
+set leaf_band 75.0
 set clock_trunk_nets {}
 
 proc fishbone_point {x y} {
@@ -59,24 +61,34 @@ proc net_sinks {net} {
 # Registers of one rib side, nearest the spine first, in clusters of at most leaf_size within
 # leaf_span. Each run of registers is cut into clusters of equal size, so that the leaves carry
 # equal loads.
+# The registers of a rib side are first split into bands of leaf_band in y, so that a leaf net
+# spans at most leaf_band of the rib pitch: in run 013 leaves of 8 registers spread over the whole
+# 150 um pitch reached 151 to 162 ps at tt, over the 150 ps limit.
 proc rib_clusters {members spine_x leaf_size} {
     set members [lsort -real -index 0 [lmap sink $members {list [expr {abs([lindex $sink 1] - $spine_x)}] {*}$sink}]]
-    set runs {}
-    set run {}
-    set clusters {}
+    set y_low [tcl::mathfunc::min {*}[lmap entry $members {lindex $entry 3}]]
+    set bands [dict create]
     foreach entry $members {
-        set sink [lrange $entry 1 end]
-        if {[lindex $sink 3] eq "sram"} {
-            lappend clusters [list $sink]
-            continue
-        }
-        if {[llength $run] && abs([lindex $sink 1] - [lindex $run end 1]) > $::leaf_span / 2.0} {
-            lappend runs $run
-            set run {}
-        }
-        lappend run $sink
+        dict lappend bands [expr {int(([lindex $entry 3] - $y_low) / $::leaf_band)}] $entry
     }
-    if {[llength $run]} { lappend runs $run }
+    set runs {}
+    set clusters {}
+    foreach band [lsort -integer [dict keys $bands]] {
+        set run {}
+        foreach entry [dict get $bands $band] {
+            set sink [lrange $entry 1 end]
+            if {[lindex $sink 3] eq "sram"} {
+                lappend clusters [list $sink]
+                continue
+            }
+            if {[llength $run] && abs([lindex $sink 1] - [lindex $run end 1]) > $::leaf_span / 2.0} {
+                lappend runs $run
+                set run {}
+            }
+            lappend run $sink
+        }
+        if {[llength $run]} { lappend runs $run }
+    }
     foreach run $runs {
         set count [expr {int(ceil([llength $run] / double($leaf_size)))}]
         set size [expr {int(ceil([llength $run] / double($count)))}]

@@ -34,6 +34,16 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_domain_insertion $reports/5_1_insertion.txt
 
+# Balance the gate clones again, now on the global routes. The clock stage balanced them on the
+# placement estimate, and in run 013 the clk_root skew went from 0.612 ns there to 0.504 on the
+# global routes and 0.650 ns extracted, so the clone that arrives latest is only known here.
+global_route -start_incremental
+balance_leaves $leaf_margin sky130_fd_sc_hd__clkbuf_2 0.3 global_routing
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_balance.rpt
+estimate_parasitics -global_routing
+report_domain_insertion $reports/5_1_insertion_balanced.txt
+
 # Repair with global-route parasitics; each round of placement changes is routed again
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
@@ -61,9 +71,13 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_hold.rpt
 
 # Slew again after the setup and hold changes. In run 012 the ECO on extracted parasitics still
-# found 36 nets within 10% of the limit, after a first repair here with a margin of 20%.
+# found 36 nets within 10% of the limit, after a first repair here with a margin of 20%. In run
+# 013, 198 of the 231 pins over the limit at ss were antenna diodes on 16 single-load nets of
+# 300 to 960 um, which the antenna repair below and after detailed routing had loaded with 3 to
+# 36 diodes each. Long nets are therefore cut by repeaters here, ahead of the antenna repair, and
+# the margin covers the diodes that still come.
 estimate_parasitics -global_routing
-repair_design -slew_margin 30 -cap_margin 20
+repair_design -slew_margin 50 -cap_margin 20 -max_wire_length 400
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_slew.rpt
