@@ -56,15 +56,26 @@ proc clock_cell_arrival {inst} {
 # database and legalized by the caller, since insert_buffer's own legalizer stops on a
 # routed design.
 proc balance_leaves {margin cell step parasitics} {
-    set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $cell]
     estimate_parasitics -$parasitics
+    pad_clones [clone_arrivals] $margin $cell $step
+}
+
+# Late arrival at every gate clone's output, {inst time}, on the parasitics already estimated.
+# On global routes the caller measures ahead of global_route -start_incremental, since an
+# estimate inside the incremental step leaves the estimator inconsistent (EST-0104).
+proc clone_arrivals {} {
     set arrivals {}
-    foreach inst [$block getInsts] {
+    foreach inst [[ord::get_db_block] getInsts] {
         if {[regexp {^u_clk\.u_gate_\w+\.u_cell_leaf\d+$} [$inst getName]]} {
             lappend arrivals [list $inst [clock_cell_arrival $inst]]
         }
     }
+    return $arrivals
+}
+
+proc pad_clones {arrivals margin cell step} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $cell]
     set latest [tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 1}]]
     set padded 0
     foreach entry $arrivals {

@@ -37,8 +37,9 @@ report_domain_insertion $reports/5_1_insertion.txt
 # Balance the gate clones again, now on the global routes. The clock stage balanced them on the
 # placement estimate, and in run 013 the clk_root skew went from 0.612 ns there to 0.504 on the
 # global routes and 0.650 ns extracted, so the clone that arrives latest is only known here.
+set arrivals [clone_arrivals]
 global_route -start_incremental
-balance_leaves $leaf_margin sky130_fd_sc_hd__clkbuf_2 0.3 global_routing
+pad_clones $arrivals $leaf_margin sky130_fd_sc_hd__clkbuf_2 0.3
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_balance.rpt
 estimate_parasitics -global_routing
