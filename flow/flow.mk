@@ -88,7 +88,8 @@ cts: scan
 	  $(OPENROAD) flow/cts.tcl && $(OPENROAD) flow/cts_repair.tcl && FLOW_CORNERS=ff_n40C_1v95 $(OPENROAD) flow/hold.tcl)
 
 grt: cts
-	$(call stage,grt,$(SETUP) flow/global_route.tcl flow/clock_util.tcl $(SDC) $(RESULTS)/4_cts.odb,FLOW_CORNERS=ss_100C_1v60 $(OPENROAD) flow/global_route.tcl)
+	$(call stage,grt,$(SETUP) flow/grt_balance.tcl flow/global_route.tcl flow/clock_util.tcl $(SDC) $(RESULTS)/4_cts.odb,\
+	  FLOW_CORNERS=ss_100C_1v60 $(OPENROAD) flow/grt_balance.tcl && FLOW_CORNERS=ss_100C_1v60 $(OPENROAD) flow/global_route.tcl)
 
 route: grt
 	$(call stage,route,$(SETUP) flow/detail_route.tcl $(RESULTS)/5_1_grt.odb,$(OPENROAD) flow/detail_route.tcl)

@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] clock_util.tcl]
 
-read_db $build/results/4_cts.odb
+read_db $build/results/5_0_balanced.odb
 set ::clock_tree_built 1
 read_sdc constraints/updraft_bgs.sdc
 load_parasitics
@@ -33,17 +33,6 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_con
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_domain_insertion $reports/5_1_insertion.txt
-
-# Balance the gate clones again, now on the global routes. The clock stage balanced them on the
-# placement estimate, and in run 013 the clk_root skew went from 0.612 ns there to 0.504 on the
-# global routes and 0.650 ns extracted, so the clone that arrives latest is only known here.
-set arrivals [clone_arrivals]
-global_route -start_incremental
-pad_clones $arrivals $leaf_margin sky130_fd_sc_hd__clkbuf_2 0.3
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_balance.rpt
-estimate_parasitics -global_routing
-report_domain_insertion $reports/5_1_insertion_balanced.txt
 
 # Repair with global-route parasitics; each round of placement changes is routed again
 estimate_parasitics -global_routing
