@@ -125,9 +125,12 @@ switch $step {
                 dict set changed $name 1
             }
         }
+        # Tie cells stay free as well: locked, a tie whose padding a new neighbour took stopped
+        # the placement check with DPL-0033 (run 014)
         set locked {}
         foreach inst [$block getInsts] {
-            if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+            if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]
+                && [[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
                 $inst setPlacementStatus LOCKED
                 lappend locked $inst
             }
