@@ -355,7 +355,8 @@ We build it in these steps (``flow/fishbone.tcl``):
   clones. With equal feed inverters the near tiles are early and the balance
   pads them.
 * Ribs run east and west of the spine every 150 um. The registers of one
-  gate on one rib are cut into runs no wider than 80 um, and each run into
+  gate on one rib are first split into bands of 75 um in y, and each band
+  into runs no wider than 80 um, and each run into
   clusters of equal size, each with a gate clone at its centroid. A clone
   takes at most 10 flops, so its output transition stays under 150 ps at tt,
   and fewer (down to 6) as its tile's feed grows from 1 to 2.5 mm, which
@@ -371,6 +372,10 @@ We build it in these steps (``flow/fishbone.tcl``):
   clkbuf_2 in front of its clock pin, and a second one if it is 0.6 ns
   ahead. The structure leaves about 0.8 ns between near and far tiles, and
   this brings it to about 0.5 ns on the estimate.
+* The same balance runs again on global-route parasitics, since the feeds'
+  routed delay differs from the placement estimate by 0.15 to 0.25 ns. In
+  run 015 it brought clk_root from 0.504 to 0.450 ns on global routes and
+  0.479 ns extracted.
 
 The clones take the original gate's GATE and SCE nets, so every clone of
 ``u_gate_half`` opens on the same phase of the counter, and in ``test_mode``

@@ -28,6 +28,7 @@ Run                             Cells        Stage reached     WNS ns    TNS ns 
 012_small_leaves                98,901       GDS, sign-off     +0.511    0.000     +0.002    0         0        7.035
 013_constants                   98,901       GDS, sign-off     +0.384    0.000     +0.030    0         0        7.035
 014_six_register_leaves         98,901       detailed route    +0.543    0.000     -0.061    0         0        7.035
+015_balance_on_global_routes    98,901       GDS, sign-off     +0.073    0.000     -0.041    0         0        7.035
 ==============================  ===========  ================  ========  ========  ========  ========  =======  ==========
 
 Cells are those of the synthesized netlist. The die area is the L: the square less
@@ -85,3 +86,9 @@ Two more records cover work outside the flow's stages. ``synth_sizing.rst``
 gives the cell counts at each ``ACS_UNITS`` setting and the choice of 32, and
 ``mutants.rst`` gives the five rounds of mutants on the bench and the
 survivors that no port test sees.
+
+Run 015 balances the gate clones again on global routes, cuts clock leaves into
+75 um bands and buffers long nets ahead of antenna repair. It routed 115,660
+cells after global routing on 49.0% of the L core, with 4.49 m of wire, and its
+figures are sign-off's in the layout and timing groups. Its hold figure is the
+one shift-mode endpoint at ff that the rejected ECO had mended.

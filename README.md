@@ -8,9 +8,9 @@ in the next, reads the ensemble ID and grades the link, and streams a record to
 service following. It is one flat block, `updraft_bgs`, in sky130hd with ten
 OpenRAM SRAMs, running at 81.92 MHz with on-block 40.96 and 20.48 MHz clocks.
 
-![layout of run 012](runs/layout_012.png)
+![layout of run 015](runs/layout_015.png)
 
-The final layout of run 012: SRAMs in blue with their orientation, registers
+The final layout of run 015: SRAMs in blue with their orientation, registers
 in red, other cells in grey, and the clock network drawn as straight lines from
 each driver to its loads. The feeds fan out from the gate row at the `clk_root`
 pin (bottom centre) to five spines, whose ribs carry the cloned clock gates.
@@ -24,40 +24,36 @@ in [doc/integration.rst](doc/integration.rst).
 
 **The design is not signed off.** The RTL is complete at full size and frozen
 (commit 791cb2b; commit 676ae43 rewrites one line for Icarus with the same
-logic). The flow at this commit builds run 013's layout
-(`runs/013_constants.rst`): the netlist of runs 009 to 012 on the 2,860 um
-outline, with constants propagated across the former module boundaries, clock
-leaves of at most 8 registers, a tie cell for every tie load and a second slew
-repair after hold. Run 013 was signed off in the layout and timing groups, and
-the committed views in `views/` are its own. The last whole sign-off run is
-that of run 012 (`runs/012_small_leaves.rst`, the same flow without the two
-newest changes) at commit 7455ecd, recorded in `runs/signoff.csv`. Every
-figure in the table is from that run unless the table says otherwise. In both
-runs the ECO was rejected by the acceptance stage, so the final layout is the
-detailed route. A run with leaves of 6 registers and a tighter clone balance
-(run 014, `runs/014_six_register_leaves.rst`) widened the skew and was not
-adopted.
+logic). The flow at this commit builds run 015's layout
+(`runs/015_balance_on_global_routes.rst`): run 013's netlist and placement,
+with clock leaves cut into 75 um bands, the gate clones balanced again on
+global-route parasitics, and long nets buffered with a 50% slew margin ahead of
+antenna repair. Run 015 was signed off in every layout and timing group. There
+the project's clock report passes at ss and ff for the first time, clock pin
+slew at tt passes, and slew at ss is down to 4 pins at the ends of the two
+longest clock feeds. Its ECO was rejected by the acceptance stage, so the final
+layout is the detailed route, which misses hold by 0.041 ns on one shift-mode
+endpoint at ff. The committed views in `views/` are still run 013's.
 
-The whole sign-off run on run 012 took 3 hours 31 minutes at `-j 10` and
-passed 25 groups, among them slack, drc, lvs, antenna, power, ir, equiv and
-the gate-level bench, which passed every run on the final netlist from all
-four starts, `offsets` included. Its verdict was FAIL only because the pending
-row for that `offsets` run, which had timed out in run 011, was still listed.
-The row is removed at this commit. Open are `clocks` (pin slew at tt),
-`electrical` (slew at ss), `rtl` (a fault of the check) and `mutants`
-(25 of 30).
+The last whole sign-off run is that of run 012 (`runs/012_small_leaves.rst`) at
+commit 7455ecd, recorded in `runs/signoff.csv`. It took 3 hours 31 minutes at
+`-j 10` and passed 25 groups, among them the gate-level bench on the final
+netlist from all four starts. The gate-level bench has not been run on run
+015's netlist. Figures marked run 015 come from its layout and timing run; the
+others are run 012's. Open are `slack` (the hold miss above), `electrical`
+(the four feed pins), `rtl` (a fault of the check) and `mutants` (25 of 30).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Transform and demodulation per symbol | 20,160 clk_root cycles | 15,395 (acquisition PRS, largest) | bench `workload`, 7455ecd |
 | Viterbi rate | 4.0 clk_half cycles a bit | 2.016 at `ACS_UNITS` = 32 | bench `workload`, 7455ecd |
-| Setup, routed, every mode and corner | 0 ns | +0.511 ns (functional, ss); +2.729 at tt, +3.657 at ff | run 012 |
-| Hold, routed, every mode and corner | 0 ns | +0.002 ns (output hold of `prdata[7]` in shift mode at ff); functional +0.008 ns at ff | run 012 |
-| Insertion delay from clk_root | 3.5 ns | 3.241 ns at ss (clk_half), 3.106 ns at the SRAM pins; 1.214 ns at ff | run 012 |
-| Skew within a domain | 0.6 ns | at ss: clk_root 0.598, clk_half 0.604 (open), clk_qtr 0.380, SRAM pins 0.472 ns; at ff 0.240 at most | run 012 |
-| Root-half and root-quarter arrival difference | 0.5 ns | 0.559 ns at ss on one pair into surv_bank1's clock (open) | run 012 |
-| Clock pin slew | 150 ps | 169.19 ps at tt on 48 of 7,514 pins (open); 162.13 ps on 64 in run 013 | run 012 |
-| Data slew | 0.75 ns | 375 pins over at ss (open); 231 at ss and none at tt and ff in run 013 | run 012 |
+| Setup, routed, every mode and corner | 0 ns | +0.073 ns (functional, ss, `u_dem.u_sweep.magnitude_lane[13]`); +2.535 at tt, +3.512 at ff; run 012 +0.511 | run 015 |
+| Hold, routed, every mode and corner | 0 ns | -0.041 ns (open, `u_apb.reg_wdata[30]` in shift mode at ff); functional +0.090 ns at ff; run 012 +0.002 ns | run 015 |
+| Insertion delay from clk_root | 3.5 ns | 3.240 ns at ss, 1.221 ns at ff | run 015 |
+| Skew within a domain | 0.6 ns | at ss: clk_root 0.479, clk_half 0.451, clk_qtr 0.249, SRAM pins 0.404 ns; at ff 0.197 at most | run 015 |
+| Root-half and root-quarter arrival difference | 0.5 ns | 0.343 ns at ss, 0.145 ns at ff | run 015 |
+| Clock pin slew | 150 ps | within the limit at tt on every clock pin (sign-off's `clocks` slew items pass) | run 015 |
+| Data slew | 0.75 ns | 4 pins over at ss (open), the trunk inverter inputs of the two longest feeds, worst 0.920 ns; none at tt and ff | run 015 |
 | Static IR drop per rail | 3% | 0.61% VPWR, 0.59% VGND (workload, 95.4 mW at tt) | run 012 |
 | Utilization of the L core | 45% at the start | 45.1% at floorplan, 47.9% routed | run 012 |
 | Cell count | about 38,000 (estimate) | 95,404 logic cells after synthesis, 115,765 placed after global routing | 676ae43, run 012 |
