@@ -301,10 +301,11 @@ if not stitched:
 else:
     # Each chain is followed from scan_in to the next scan input, lockup latch or scan_out,
     # searching through buffer trees, since a flop's output also feeds functional logic.
+    # Long scan_in nets carry up to 9 repeaters from run 015 on, so the search goes 32 deep.
     def next_hop(net, index):
         frontier = [net]
         visited = set()
-        for _ in range(8):
+        for _ in range(32):
             following = []
             for current in frontier:
                 if current.getName() in visited:
