@@ -10,8 +10,8 @@ pitch. The last slew repair at global routing buffers nets over 400 um and
 works to a 50% margin, ahead of antenna repair. The layout was routed and
 streamed, and sign-off ran on every layout and timing group (``--only``,
 ``-j 12``). ``gatesim``, ``bench``, ``coverage``, ``mutants`` and ``record``
-were not run on it, and ``rebuilt`` stopped because the hand-off views were not
-built for this layout.
+were not run on it, and ``rebuilt`` stopped because the hand-off views had not
+yet been built for this layout.
 
 .. image:: layout_015.png
 
@@ -79,7 +79,13 @@ Hold, worst                 +0.030 ns       -0.041 ns (shift, ff)
 Slew pins at ss             231             4
 Clock pin slew at tt        162.13 ps       within 150 ps
 Own clock report            fails at ss     passes
+Power (workload, tt)        95.25 mW        98.55 mW
+IR drop, worst rail         0.61%           0.62%
 ==========================  ==============  ==============
+
+drc, lvs, antenna, routing, equiv, crossings, sdc, corners, placement, grid,
+macros, power and ir pass. ``goals`` stopped for want of the bench's figures,
+since the bench was not run here.
 
 Setup at ss fell from +0.384 to +0.073 ns, at ``u_dem.u_sweep.magnitude_lane[13]``.
 That path was not examined. A likely cause, not checked, is a launching clone
@@ -110,5 +116,11 @@ What failed or was not checked
 
 Open after this run: the four feed slew pins, the shift-mode hold miss, the
 ECO route, ``rtl`` (unchanged, see its pending row) and the mutant bar. The
-gate-level bench was not run on this netlist, and no hand-off views were built
-from this layout, so ``views/`` is still run 013's.
+gate-level bench was not run on this netlist. The hand-off views were built
+from this layout afterwards (``make publish_views``), and the abstract check
+passed at every corner, largest difference +0.142 ns at ss against the margin
+of 0.200 ns. The project's scan chain check first lost chains behind the new
+repeaters on ``scan_in`` nets (up to 9 deep, against a search of 8) and now
+searches 32 deep. On this netlist the scan shift simulation passed on all
+eight chains (938 and 939 flops), and the four-state simulation passed with
+6,514 output samples and none unknown.

@@ -28,12 +28,13 @@ logic). The flow at this commit builds run 015's layout
 (`runs/015_balance_on_global_routes.rst`): run 013's netlist and placement,
 with clock leaves cut into 75 um bands, the gate clones balanced again on
 global-route parasitics, and long nets buffered with a 50% slew margin ahead of
-antenna repair. Run 015 was signed off in every layout and timing group. There
+antenna repair. Run 015 was signed off in every layout and timing group (20 groups pass,
+among them drc, lvs, antenna, power and ir). There
 the project's clock report passes at ss and ff for the first time, clock pin
 slew at tt passes, and slew at ss is down to 4 pins at the ends of the two
 longest clock feeds. Its ECO was rejected by the acceptance stage, so the final
 layout is the detailed route, which misses hold by 0.041 ns on one shift-mode
-endpoint at ff. The committed views in `views/` are still run 013's.
+endpoint at ff. The committed views in `views/` are run 015's.
 
 The last whole sign-off run is that of run 012 (`runs/012_small_leaves.rst`) at
 commit 7455ecd, recorded in `runs/signoff.csv`. It took 3 hours 31 minutes at
@@ -47,15 +48,15 @@ others are run 012's. Open are `slack` (the hold miss above), `electrical`
 |---|---|---|---|
 | Transform and demodulation per symbol | 20,160 clk_root cycles | 15,395 (acquisition PRS, largest) | bench `workload`, 7455ecd |
 | Viterbi rate | 4.0 clk_half cycles a bit | 2.016 at `ACS_UNITS` = 32 | bench `workload`, 7455ecd |
-| Setup, routed, every mode and corner | 0 ns | +0.073 ns (functional, ss, `u_dem.u_sweep.magnitude_lane[13]`); +2.535 at tt, +3.512 at ff; run 012 +0.511 | run 015 |
-| Hold, routed, every mode and corner | 0 ns | -0.041 ns (open, `u_apb.reg_wdata[30]` in shift mode at ff); functional +0.090 ns at ff; run 012 +0.002 ns | run 015 |
+| Setup, routed, every mode and corner | 0 ns | +0.073 ns (functional, ss, `u_dem.u_sweep.magnitude_lane[13]`); +2.535 at tt, +3.254 at ff; run 012 +0.511 | run 015 |
+| Hold, routed, every mode and corner | 0 ns | -0.041 ns (open, `u_apb.reg_wdata[30]` in shift mode at ff); functional +0.075 ns at ff; run 012 +0.002 ns | run 015 |
 | Insertion delay from clk_root | 3.5 ns | 3.240 ns at ss, 1.221 ns at ff | run 015 |
 | Skew within a domain | 0.6 ns | at ss: clk_root 0.479, clk_half 0.451, clk_qtr 0.249, SRAM pins 0.404 ns; at ff 0.197 at most | run 015 |
 | Root-half and root-quarter arrival difference | 0.5 ns | 0.343 ns at ss, 0.145 ns at ff | run 015 |
 | Clock pin slew | 150 ps | within the limit at tt on every clock pin (sign-off's `clocks` slew items pass) | run 015 |
 | Data slew | 0.75 ns | 4 pins over at ss (open), the trunk inverter inputs of the two longest feeds, worst 0.920 ns; none at tt and ff | run 015 |
-| Static IR drop per rail | 3% | 0.61% VPWR, 0.59% VGND (workload, 95.4 mW at tt) | run 012 |
-| Utilization of the L core | 45% at the start | 45.1% at floorplan, 47.9% routed | run 012 |
+| Static IR drop per rail | 3% | 0.62% on the worst rail (workload, 98.5 mW at tt; run 012 0.61%, 95.4 mW) | run 015 |
+| Utilization of the L core | 45% at the start | 45.1% at floorplan, 49.0% after global routing | run 015 |
 | Cell count | about 38,000 (estimate) | 95,404 logic cells after synthesis, 115,765 placed after global routing | 676ae43, run 012 |
 | Outline | L, notch 40% x 35%; die at most 8,203,233 um2 | 2,860 x 2,860 um (8,179,600 um2), notch 1,144 x 1,001 um | run 012 |
 | Coverage | 90% lines and branches | 99.0% lines, 98.2% branches | 7455ecd |
@@ -81,16 +82,20 @@ Closed:
 - The bench passes all nine runs on the RTL, coverage is 99.0% of lines and 98.2% of branches with
   nothing excluded, and 18 of 20 control mutants are caught.
 - Setup and hold, output hold in shift mode included, at every mode and corner
-  (runs 011, 012 and 013), with no ECO change.
+  (runs 011, 012 and 013), with no ECO change. Run 015 misses hold on one
+  shift-mode endpoint (below).
+- The project's clock report at ss and ff: skew, insertion and root-half
+  arrival differences within their limits (run 015).
+- Clock pin slew at tt on every pin (run 015).
 - Clock insertion within 3.5 ns at ss and ff in runs 011 to 013, and sign-off's
   port skew.
-- Capacitance, fanout and port buffers (runs 011 to 013). Data slew at tt and
-  ff (run 013).
+- Capacitance, fanout and port buffers (runs 011 to 015). Data slew at tt and
+  ff (runs 013 and 015).
 - Scan: eight chains of 938 and 939 flops stitched by location, seven lockup
   latches, port buffers on `scan_clk` and `scan_out`.
-- Hand-off views (`make views`) of run 013: LEF, Liberty at three corners,
+- Hand-off views (`make views`) of run 015: LEF, Liberty at three corners,
   netlists, SPEF, resolved SDC and the crossing list. The abstract is within
-  0.148 ns of the routed block (margin 0.200) once the block's clock
+  0.142 ns of the routed block (margin 0.200) once the block's clock
   reconvergence credit, which a Liberty abstract cannot carry, is left out of
   the comparison; four bad cases are rejected. LEF and Liberty are committed
   in `views/` and compared by every whole sign-off run.
@@ -107,19 +112,15 @@ Closed:
   rebuilt, design and goals.
 
 Open, each in `signoff/pending` or below:
-- Clock pin slew at tt: 169.19 ps on 48 of 7,514 pins against 150 (run 012),
-  on clones of 8 registers and rib inverters with 8 to 15 loads.
-- Data slew at ss: 375 pins in run 012, nearly all on constant cones in
-  `u_arb`. Run 013's constant propagation and second slew repair left 231,
-  198 of them antenna diodes on 16 long single-load nets, and passed at tt and
-  ff.
-- The clock trees' own targets miss by a little on extracted parasitics:
-  clk_half skew 0.604 ns and one root-half pair at 0.559 ns (run 012),
-  clk_root skew 0.650 ns (run 013), against 0.6 and 0.5. The global routes give
-  0.15 to 0.22 ns less.
-- The ECO's detailed route reroutes most of the clock network's double-rule
-  nets, which moves clock arrivals by up to 0.5 ns, so the ECO was rejected in
-  runs 011 to 013.
+- Data slew at ss: 4 pins in run 015 (375 in run 012, 231 in run 013), the
+  trunk inverter inputs at the end of the two longest clock feeds, worst
+  0.920 ns against 0.75.
+- Hold in shift mode at ff: -0.041 ns on `u_apb.reg_wdata[30]` in run 015.
+- The ECO's detailed route reroutes every double-rule clock net, which moves
+  clock arrivals by up to 0.5 ns, so the ECO was rejected in runs 011 to 015.
+  The router reads the jogs that it leaves in double-width wire back as
+  spacing violations. A rule at default width is the next step.
+- The gate-level bench has not been run on run 015's netlist.
 - Sign-off's `rtl` check fails on registers that synthesis merged and memory
   words that it widened; this is a fault of the check (a `tool:` row), and
   `equiv` and the gate-level bench stand in.
