@@ -6,9 +6,9 @@ outline is an L, a square with the northeast corner left free so that the SoC
 can place the tuner DFE there, right next to the pins that take its samples.
 The block contains ten OpenRAM SRAMs and about 115,000 placed cells, and it
 runs on ``clk_root`` at 81.92 MHz with two divided clocks of its own. The
-figures here come from run 011 unless they name run 012 or run 013. Run 013
+figures here come from run 011 unless they name run 012, 013 or 015. Run 015
 is the layout that the flow now builds, and run 012 that of the last whole
-sign-off run. Both have run 011's outline and pins, with smaller clock leaves
+sign-off run. They have run 011's outline and pins, with smaller clock leaves
 and placements of their own, so the figures of run 011 that depend on
 placement are a guide only. The SRAMs have a typical Liberty only, so every timing
 figure that passes through an SRAM is an estimate.
@@ -22,7 +22,7 @@ smaller outline of run 009 onwards. The LEF and the three Liberty abstracts
 are committed in ``views/`` (``make publish_views`` copies them there), and
 every whole sign-off run compares them with ``build/handoff`` through the
 ``[[rebuilt]]`` entries of its configuration. The committed files are those
-of run 013.
+of run 015.
 
 Outline and pins
 ----------------
@@ -96,7 +96,7 @@ clock pin that the clock reaches, the divided domains included. The figures
 are without on-chip derates, as the rest of the abstract's arcs, and the SoC's
 own drive to the pin comes on top.
 
-The table gives the rising edge in run 013, earliest to latest. "Through the
+The table gives the rising edge in run 015, earliest to latest. "Through the
 abstract" adds the drive of a ``sky130_fd_sc_hd__buf_4`` at the pin, as the
 hand-off SDC sets it, and "routed" is the block's own arrival at the same
 clock pins under sign-off's constraints.
@@ -104,20 +104,20 @@ clock pins under sign-off's constraints.
 ==============================  =================  =================  =================
 Clock pin (ns)                  ss_100C_1v60       tt_025C_1v80       ff_n40C_1v95
 ==============================  =================  =================  =================
-``clk_root``, in the abstract   2.355 to 3.018     1.289 to 1.692     0.874 to 1.149
-``clk_root``, through it        2.421 to 3.084     1.327 to 1.730     0.899 to 1.174
-``clk_root``, routed            2.432 to 3.094     1.332 to 1.735     0.902 to 1.177
-``pclk``, in the abstract       1.972 to 2.101     1.081 to 1.153     0.722 to 0.772
-``pclk``, through it            2.449 to 2.578     1.355 to 1.427     0.909 to 0.959
-``pclk``, routed                2.560 to 2.688     1.398 to 1.470     0.926 to 0.976
+``clk_root``, in the abstract   2.516 to 3.009     1.371 to 1.676     0.930 to 1.135
+``clk_root``, through it        2.582 to 3.075     1.409 to 1.714     0.955 to 1.160
+``clk_root``, routed            2.594 to 3.085     1.415 to 1.719     0.958 to 1.163
+``pclk``, in the abstract       2.015 to 2.119     1.106 to 1.163     0.737 to 0.777
+``pclk``, through it            2.533 to 2.637     1.407 to 1.464     0.941 to 0.981
+``pclk``, routed                2.646 to 2.749     1.451 to 1.507     0.958 to 0.997
 ==============================  =================  =================  =================
 
 Read through the abstract, the SoC's timer reports these as internal clock
 latency (``report_clock_latency -include_internal_latency``), and the
 consistency check holds the figures through the abstract to the routed ones
 within its margin. The sign-off budgets at the ports count from a register
-near the mean arrival. For ``clk_root`` that register is reached 2.62 to 2.90 ns
-after the edge at the port at ss, 1.46 to 1.61 ns at tt and 0.99 to 1.10 ns at
+near the mean arrival. In run 013, for ``clk_root`` that register was
+reached 2.62 to 2.90 ns after the edge at the port at ss, 1.46 to 1.61 ns at tt and 0.99 to 1.10 ns at
 ff (early to late), and for ``pclk`` 2.61 to 2.89, 1.44 to 1.59 and 0.94 to
 1.03 ns. In run 011 the spread of the ``clk_root`` arrivals is within the clock
 trees' own targets at ss and ff, as the open items below describe.
@@ -361,7 +361,8 @@ tt_025C_1v80    336         -0.064 ns (``res_phase`` setup)       -0.064 ns (``r
 ff_n40C_1v95    336         -0.049 ns (``res_phase`` setup)       -0.049 ns (``res_phase`` setup)
 ==============  ==========  ===================================  ===================================
 
-Run 012 gave +0.147, +0.064 and -0.034 ns.
+Run 012 gave +0.147, +0.064 and -0.034 ns, and run 015, whose views are
+committed, +0.142, -0.064 and -0.049 ns over all ports.
 
 The stated margin is 0.20 ns on every port check and on the insertion, at
 every corner, and all three corners pass. A positive difference means the
