@@ -115,8 +115,13 @@ What failed or was not checked
 ------------------------------
 
 Open after this run: the four feed slew pins, the shift-mode hold miss, the
-ECO route, ``rtl`` (unchanged, see its pending row) and the mutant bar. The
-gate-level bench was not run on this netlist. The hand-off views were built
+ECO route, ``rtl`` (unchanged, see its pending row) and the mutant bar. A
+``gatesim``-only run was started on this layout afterwards (``-j 12``). After
+70 minutes every run on the synthesized netlist had passed (36 of 36), and on
+the final netlist the ``apb``, ``apb_reset``, ``core_reset``, ``gap_abort``,
+``noise`` and ``workload`` runs had passed from all four starts (24 of 36),
+with ``offsets``, ``fixed_point`` and ``timeout`` still running and none
+failed. The group has no verdict on run 015. The hand-off views were built
 from this layout afterwards (``make publish_views``), and the abstract check
 passed at every corner, largest difference +0.142 ns at ss against the margin
 of 0.200 ns. The project's scan chain check first lost chains behind the new
