@@ -40,8 +40,9 @@ The last whole sign-off run is that of run 012 (`runs/012_small_leaves.rst`) at
 commit 7455ecd, recorded in `runs/signoff.csv`. It took 3 hours 31 minutes at
 `-j 10` and passed 25 groups, among them the gate-level bench on the final
 netlist from all four starts. On run 015's netlist the gate-level bench has
-no verdict yet (24 of 36 runs passed, none failed, the rest unfinished). Figures marked run 015 come from its layout and timing run; the
-others are run 012's. Open are `slack` (the hold miss above), `electrical`
+no verdict yet (24 of 36 runs passed, none failed, the rest unfinished).
+Figures marked run 015 come from its layout and timing run; the others are run
+012's. Open are `slack` (the hold miss above), `electrical`
 (the four feed pins), `rtl` (a fault of the check) and `mutants` (25 of 30).
 
 | Target | Limit | Measured | Run |
