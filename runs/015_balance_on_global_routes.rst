@@ -9,8 +9,8 @@ cut into bands of 75 um in y before they are cut along the rib
 pitch. The last slew repair at global routing buffers nets over 400 um and
 works to a 50% margin, ahead of antenna repair. The layout was routed and
 streamed, and sign-off ran on every layout and timing group (``--only``,
-``-j 12``). ``gatesim``, ``bench``, ``coverage``, ``mutants`` and ``record``
-were not run on it, and ``rebuilt`` stopped because the hand-off views had not
+``-j 12``), and then ``gatesim`` alone. ``bench``, ``coverage``, ``mutants``
+and ``record`` were not run on it, and ``rebuilt`` stopped because the hand-off views had not
 yet been built for this layout.
 
 .. image:: layout_015.png
@@ -116,12 +116,13 @@ What failed or was not checked
 
 Open after this run: the four feed slew pins, the shift-mode hold miss, the
 ECO route, ``rtl`` (unchanged, see its pending row) and the mutant bar. A
-``gatesim``-only run was started on this layout afterwards (``-j 12``). After
-70 minutes every run on the synthesized netlist had passed (36 of 36), and on
-the final netlist the ``apb``, ``apb_reset``, ``core_reset``, ``gap_abort``,
-``noise`` and ``workload`` runs had passed from all four starts (24 of 36),
-with ``offsets``, ``fixed_point`` and ``timeout`` still running and none
-failed. The group has no verdict on run 015. The hand-off views were built
+``gatesim``-only run on this layout afterwards (``-j 12``) passed, 18 of 18
+items in 6,592 s: every run on the synthesized and the final netlist from all
+four starts, ``offsets`` and ``fixed_point`` included::
+
+    PASS  gatesim      18 of 18 items passed, 6592 s
+
+The hand-off views were built
 from this layout afterwards (``make publish_views``), and the abstract check
 passed at every corner, largest difference +0.142 ns at ss against the margin
 of 0.200 ns. The project's scan chain check first lost chains behind the new
