@@ -53,3 +53,27 @@ check_scan_shift_bad:
 	@grep -q "^FAIL chain 5: no bit came through" $(CHECKS_BUILD)/scan_shift_bad/check.log || { \
 	    cat $(CHECKS_BUILD)/scan_shift_bad/check.log; echo "scan_shift failed the cut netlist for another reason"; exit 1; }
 	@echo "scan_shift passed the intact chains and rejected the cut chain 5"
+
+# Equivalence proofs of mutants 13 and 24 of the mutant draw, each with a mutant it must catch
+FORMAL_BUILD ?= $(CHECKS_BUILD)/formal_mutants
+FORMAL_TIMEOUT ?= 1200
+FORMAL_RUNS := traceback:mutant_13:PASS traceback:bad:FAIL apb_bridge:mutant_24:PASS apb_bridge:bad:FAIL
+
+.PHONY: formal_mutants
+
+formal_mutants:
+	@rm -rf $(FORMAL_BUILD) && mkdir -p $(FORMAL_BUILD)
+	@for mutation in traceback_13 traceback_bad apb_24 apb_bad; do \
+	    python3 tests/formal/mutate.py $$mutation rtl $(FORMAL_BUILD)/mutants/$$mutation || exit 1; done
+	@status=0; \
+	for run in $(FORMAL_RUNS); do \
+	    sby_file=$${run%%:*}; rest=$${run#*:}; task=$${rest%%:*}; expected=$${rest#*:}; \
+	    out=$(FORMAL_BUILD)/$${sby_file}_$$task; \
+	    FORMAL_MUTANTS=$(abspath $(FORMAL_BUILD))/mutants timeout $(FORMAL_TIMEOUT) \
+	        sby -f -d $$out tests/formal/$$sby_file.sby $$task > $$out.log 2>&1; \
+	    result=$$(cut -d' ' -f1 $$out/status 2>/dev/null || echo "no result"); \
+	    grep -h "summary: engine_0\|summary:   failed\|summary: Elapsed clock\|DONE" $$out.log | sed 's/^SBY [0-9:]* \[[^]]*\] /    /'; \
+	    if [ "$$result" = "$$expected" ]; then echo "PASS $$sby_file $$task: $$result as required"; \
+	    else echo "FAIL $$sby_file $$task: $$result where $$expected is required (log in $$out.log)"; status=1; fi; \
+	done; \
+	exit $$status
