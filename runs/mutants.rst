@@ -312,3 +312,77 @@ Not checked: the gate-level bench was not run with the longer ``fixed_point``
 run. On the draw's mutated netlist it took 35 s, under the 79 s limit of a
 mutant run. ``search_tie`` holds the search only from zero detector history,
 which the run's core reset gives it.
+
+Equivalence proofs
+------------------
+
+Mutants 13 and 24 are now proved equivalent by SymbiYosys miters in
+``tests/formal``, where the README gives the miters and their assumptions in
+full. Each miter runs the original module and the mutated copy from reset on
+the same inputs. Both proofs were run with Yosys 0.69 and SBY 0.68, and each
+bad mutant gives a counterexample from reset::
+
+    make formal_mutants FORMAL_BUILD=/var/cache/updraft_bgs/formal_build/run
+
+    PASS traceback mutant_13: PASS as required
+        summary: engine_0 (smtbmc yices) returned pass for basecase
+        summary: engine_0 (smtbmc yices) returned pass for induction
+    PASS traceback bad: FAIL as required
+        summary:   failed assertion fic_top._witness_.check_384 at traceback_pair.sv:74.5-74.52 step 3
+    PASS apb_bridge mutant_24: PASS as required
+        summary: Elapsed clock time [H:MM:SS (secs)]: 0:01:07 (67)
+        summary: engine_0 (abc pdr) returned PASS
+    PASS apb_bridge bad: FAIL as required
+        summary:   failed assertion apb_bridge_miter._witness_.check_453 at apb_bridge_miter.sv:214.7-214.51 step 43
+
+The whole target took 79 s. Mutant 13 took under a second, and its bad
+mutant fails at step 3, where the mutated copy starts the short flush right
+after ``fic_start`` and reads a survivor row while the original waits. The
+bad mutant of 24 fails at step 43 on the first transfer after reset, a
+write, with ``reg_write`` still at its power-up value in the ``reg_req``
+cycle.
+
+=======  ==================================  =========================================================
+Mutant   Method                              What holds it
+=======  ==================================  =========================================================
+13       k-induction, depth 4, yices         the real frame control of ``fic_top``, with its other
+                                             blocks cut free, and the proved invariant that
+                                             ``flush_stage`` is 1 only while ``run`` is high
+24       PDR (ABC), prove mode               the block's ``rst_gen``, and the clock relations of the
+                                             plan for ``pclk`` and of ``clk_gen`` for the divided
+                                             clocks
+=======  ==================================  =========================================================
+
+Mutant 13 is equivalent only in its place. A bare ``fic_traceback`` with a
+free ``run`` can see ``run`` low at stage 1, and without the invariant the
+induction step fails.
+
+Mutant 24 is not equivalent at the module's ports, since its ``reg_write``
+follows ``write_q`` from the first clock edge. The proof compares
+``reg_write`` only from ``reg_req`` to ``reg_ack``, where ``scn_regs`` and
+``scn_table`` read it, and every other output in every step. It holds only
+within the plan's clock rates. We ran the same miter twice with one
+assumption dropped:
+
+* With a ``pclk`` period allowed to hold more than two ``clk_root`` edges,
+  PDR found a trace of 61 steps in 64 s. A one-step ``rst_n`` pulse at step 30 held
+  ``core_in_reset`` high to step 45, and the ``pclk`` edges at steps 30 and
+  44 had seven ``clk_root`` edges between them. The APB side took a drain
+  acknowledge from before the reset as current and started a write at step
+  48, and only then saw the reset, which dropped the write's request at step
+  51. The core had already
+  taken the request and ran the write from step 55. With a drain acknowledge
+  again left over, a read started at step 60 while the core still waited for
+  ``reg_ack``, and the mutant's ``reg_write`` followed it at step 61. The
+  original RTL behaves the same up to that read. At such a ``pclk`` rate a
+  core reset can therefore end a write on the APB side that the core still
+  performs, and let a new transfer start during an old access.
+* With ``clk_half`` and ``clk_qtr`` free to rise on any step, PDR found a trace
+  of 35 steps in 20 s.
+
+Not proved are mutants 4, 11 and 22, mutant 24 with ``test_mode`` high, and
+mutant 24 at a ``pclk`` rate outside the plan's. The two runs with an
+assumption dropped were made by hand on copies of the miter and are not part
+of the target. The cut blocks of ``fic_top`` enter proof 13 only as free
+inputs. The sign-off tool was not run again, so the draw still counts 25 of
+30.
