@@ -340,7 +340,9 @@ mutant fails at step 3, where the mutated copy starts the short flush right
 after ``fic_start`` and reads a survivor row while the original waits. The
 bad mutant of 24 fails at step 43 on the first transfer after reset, a
 write, with ``reg_write`` still at its power-up value in the ``reg_req``
-cycle.
+cycle. Over three runs of the target, proof 24 took 67 s, 74 s and
+87 s, and this bad mutant failed at steps 48, 43 and 37, since PDR does not
+look for the shortest trace.
 
 =======  ==================================  =========================================================
 Mutant   Method                              What holds it
