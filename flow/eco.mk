@@ -18,13 +18,23 @@ ECO_TIMING = for corner in $(ECO_CORNERS); do \
 
 eco: route eco_only
 
-# Each repair pass works on parasitics extracted from the database that the pass before it wrote.
-# The route step fails on any router or antenna violation left.
+# Relays on the long clock feeds first (clock), then balance buffers off the clones that the
+# relays made late (balance), each routed; then the repair passes, each on parasitics extracted
+# from the database that the pass before it wrote. Every route step routes only the nets that
+# changed, around the rest held as special wires (flow/eco_held.py), and fails on any router
+# or antenna violation left.
 eco_only:
-	$(call stage,eco,$(SETUP) flow/eco.tcl $(ECO_SDC) $(RESULTS)/5_2_route.odb,\
+	$(call stage,eco,$(SETUP) flow/eco.tcl flow/eco_held.py flow/eco_splice.py flow/clock_util.tcl flow/fishbone.tcl $(ECO_SDC) $(RESULTS)/5_2_route.odb,\
 	  rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR) && \
 	  label=before db=$(RESULTS)/5_2_route.odb && $(ECO_TIMING) && \
-	  db=$(RESULTS)/5_2_route.odb && pass=0 && \
+	  FLOW_CORNERS=ss_100C_1v60 ECO_STEP=clock ECO_IN=$(RESULTS)/5_2_route.odb ECO_OUT=$(ECO_DIR)/clock.odb $(ECO) && \
+	  ECO_STEP=route ECO_IN=$(ECO_DIR)/clock.odb ECO_OUT=$(ECO_DIR)/clock_routed.odb $(ECO) && \
+	  cp $(ECO_DIR)/route.txt $(ECO_DIR)/route_clock.txt && \
+	  FLOW_CORNERS=ss_100C_1v60 ECO_STEP=extract ECO_IN=$(ECO_DIR)/clock_routed.odb $(ECO) && \
+	  FLOW_CORNERS=ss_100C_1v60 ECO_STEP=balance ECO_IN=$(ECO_DIR)/clock_routed.odb ECO_OUT=$(ECO_DIR)/balance.odb $(ECO) && \
+	  ECO_STEP=route ECO_IN=$(ECO_DIR)/balance.odb ECO_OUT=$(ECO_DIR)/balance_routed.odb $(ECO) && \
+	  cp $(ECO_DIR)/route.txt $(ECO_DIR)/route_balance.txt && \
+	  db=$(ECO_DIR)/balance_routed.odb && pass=0 && \
 	  for item in $(ECO_PASSES); do \
 	      corner=$${item%:*} mode=$${item#*:} pass=$$((pass + 1)); \
 	      FLOW_CORNERS=$$corner ECO_STEP=extract ECO_IN=$$db $(ECO) || exit 1; \
@@ -38,8 +48,8 @@ eco_only:
 	@cat $(FLOW_BUILD)/reports/5_3_eco.txt
 
 # The ECO's database goes on only if no mode and corner has a setup or hold miss that the ECO opened
-# or deepened. The detailed router reroutes most of the clock network's double-rule nets when run on
-# the routed database, which can move clock arrivals by 0.5 ns, so an ECO can lose more than it mends.
+# or deepened. Until run 016 the detailed router rerouted most of the clock network's double-rule
+# nets when run on the routed database, and moved clock arrivals by up to 0.5 ns.
 ECO_KEPT := $(RESULTS)/5_4_eco_kept.odb
 
 eco_accept: eco
@@ -49,8 +59,8 @@ eco_accept: eco
 
 # Bad case for the route step's guard, on the small gcd design routed by ORFS on our routing layers.
 # ORFS applies layers.tcl at its floorplan, so gcd is built again from the start when it changes.
-# Both copies have wires destroyed on the same nets. In the bad one, one of those nets has no
-# global route either, which the detailed router skips without a message.
+# Both copies have wires destroyed on the same nets. In the bad one, a pin of one of those nets is
+# covered by a supply shape, which the route step holds, so it ends with a short or an open net.
 ECO_BAD := tests/cases/eco_route_bad
 ECO_BAD_BUILD ?= $(CHECKS_BUILD)/eco_route_bad
 ECO_BAD_THREADS := 2
@@ -73,8 +83,8 @@ check_eco_bad: sram_views
 	    cat $(ECO_BAD_BUILD)/good/route.txt; echo "the route step did not route the $$cleared cleared nets of the good copy"; exit 1; }; \
 	if ECO_DIR=$(ECO_BAD_BUILD)/bad ECO_IN=$(ECO_BAD_BUILD)/bad.odb ECO_OUT=$(ECO_BAD_BUILD)/bad/routed.odb $(ECO_BAD_ROUTE) \
 	    > $(ECO_BAD_BUILD)/bad.log 2>&1; then echo "the route step accepted the bad copy"; exit 1; fi; \
-	grep -qx "nets_routed $$cleared" $(ECO_BAD_BUILD)/bad/route.txt && \
-	grep -q "ERROR FLW-0001\] ECO route: 0 router violations, 1 nets without wires, 0 antenna nets" $(ECO_BAD_BUILD)/bad.log || { \
+	grep -Eq "ERROR FLW-0001\] ECO route: ([1-9][0-9]* router violations|[0-9]+ router violations, [1-9][0-9]* nets without wires)" \
+	    $(ECO_BAD_BUILD)/bad.log || { \
 	    tail -n 20 $(ECO_BAD_BUILD)/bad.log; echo "the route step failed the bad copy for another reason"; exit 1; }; \
 	grep "FLW-0001" $(ECO_BAD_BUILD)/bad.log; \
-	echo "the route step passed the good copy and left $$(awk '$$1 == "planted" {print $$2}' $(ECO_BAD_BUILD)/planted.txt) open in the bad one"
+	echo "the route step passed the good copy and failed the bad one on $$(awk '$$1 == "planted" {print $$2}' $(ECO_BAD_BUILD)/planted.txt)"

@@ -28,10 +28,18 @@ foreach name $cleared {
 utl::report "Wires destroyed on [llength $cleared] nets: [join $cleared]"
 write_db $dir/good.odb
 
-# Bad copy: the first cleared net loses its global route too
+# Bad copy: the first cleared net's first pin is covered by a VGND shape on li1 and met1, which
+# the route step holds like every other special net, so the net can reach that pin only through
+# a short
 set planted [lindex $cleared 0]
-[$block findNet $planted] clearGuides
-utl::report "Guides cleared on $planted"
+set iterm [lindex [[$block findNet $planted] getITerms] 0]
+set box [$iterm getBBox]
+set swire [odb::dbSWire_create [$block findNet VGND] ROUTED]
+foreach layer {li1 met1} {
+    odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer] [expr {[$box xMin] - 200}] [expr {[$box yMin] - 200}] \
+        [expr {[$box xMax] + 200}] [expr {[$box yMax] + 200}] STRIPE
+}
+utl::report "Pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] of $planted covered by VGND"
 write_db $dir/bad.odb
 
 set out [open $dir/planted.txt w]
