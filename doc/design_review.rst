@@ -253,3 +253,57 @@ whether it has run yet.
        in shift mode.
      - Sign-off ``slack`` hold in shift mode at ff, passed in run 011
        (+0.009 ns).
+   * - DR-28
+     - The relays take balance delay away from whole tiles, so nothing bounds
+       the root-half and root-quarter arrival difference or the skew of a
+       domain unless it is measured again. A clone 0.14 ns late keeps its
+       buffer, and a late clone without one cannot be helped.
+     - high
+     - The clock report runs on the final layout with sign-off's extraction at
+       ss and ff, and the sign-off ``clocks`` group judges the same limits.
+     - Run 016, clock report on the final layout: clk_root skew 0.582 ns at ss
+       and 0.274 ns at ff, largest root-half pair 0.347 ns at ss, insertion
+       3.310 and 1.285 ns, passed at both corners.
+   * - DR-29
+     - Hold on paths between a relayed and a plain tile, on gating checks and on
+       scan hops across tiles moves with the relays and the buffers taken off.
+     - high
+     - The relay and balance steps run ahead of the ECO's repair passes, which
+       repair hold at ss and ff in both modes on the relayed database.
+     - Run 016 ECO report: 34 hold buffers, then hold +0.034 ns at ff in both
+       modes, +0.116 at tt, +0.291 and +0.321 at ss. Sign-off ``slack`` on the
+       final layout.
+   * - DR-30
+     - A clkbuf_16 and a halved wire do not scale alike between ss and ff, and
+       relays and removals are decided at ss only.
+     - medium
+     - The spread of the relayed tiles is recorded at both corners, and the
+       ff hold repair follows the relays.
+     - Run 016, plan table of the relayed path: relayed trunks 0.57 to 0.85 ns
+       after the nearest tile's at ss, 0.23 to 0.37 ns at ff. ff skew 0.274 ns.
+   * - DR-31
+     - The half-way point of a feed that detours round the SRAMs is not half
+       its routed length, and the longer half could again read over the limit.
+     - medium
+     - The moved feed inverter stands at the midpoint of the straight line,
+       moved out of a macro's keep-out, and both halves are judged by slew.
+     - Run 016, s1_t3: 0.644 ns at the feed inverter's input, 0.538 ns at the
+       trunk input at ss. Sign-off ``electrical`` on the final layout.
+   * - DR-32
+     - The figures of the relayed network must come from routed and extracted
+       wires, since 18 ps of skew margin decides the limit.
+     - medium
+     - Every figure of the relays in the plan is from the final layout with
+       sign-off's own extraction.
+     - Run 016 record.
+   * - DR-33
+     - The stage table of the clock tree covers only the six-cell far path.
+     - low
+     - A table of the relayed path at ss and ff follows the build steps.
+     - Plan, clock tree.
+   * - DR-34
+     - Sentences on the same six cells in every domain and on the balance that
+       only delays no longer hold for relayed tiles.
+     - low
+     - Reworded, with the relayed tiles named as the exception.
+     - Plan, clock tree.

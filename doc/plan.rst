@@ -313,8 +313,8 @@ The clock network is one fishbone of inverters below each test mux, and the
 clock gates are its leaves. Every gate of the table above is cloned once for
 each cluster of up to 10 of its registers, and once for each SRAM clock pin,
 so a register is reached from the ``clk_root`` pin through the same six
-cells whatever its domain. The stage delays below are those of the far path
-of the network as built on the placement estimate at ss_100C_1v60 (late, with
+cells whatever its domain (seven in a tile whose feed has a relay, below).
+The stage delays below are those of the far path of the network as built on the placement estimate at ss_100C_1v60 (late, with
 the 5% derate) and ff_n40C_1v95:
 
 ==============================  ===========================================  ==========  ==========
@@ -353,7 +353,8 @@ We build it in these steps (``flow/fishbone.tcl``):
   estimate that worked, but on global routes the two near tiles came out
   0.4 to 0.5 ns after the far ones, and the balance can only delay early
   clones. With equal feed inverters the near tiles are early and the balance
-  pads them.
+  pads them. (The relays below are the one place where balance delay is
+  taken away again.)
 * Ribs run east and west of the spine every 150 um. The registers of one
   gate on one rib are first split into bands of 75 um in y, and each band
   into runs no wider than 80 um, and each run into
@@ -376,6 +377,46 @@ We build it in these steps (``flow/fishbone.tcl``):
   routed delay differs from the placement estimate by 0.15 to 0.25 ns. In
   run 015 it brought clk_root from 0.504 to 0.450 ns on global routes and
   0.479 ns extracted.
+* The longest feeds get a relay on the routed database, in the ECO stage
+  (``flow/eco.tcl``, steps ``clock`` and ``balance``, ahead of its timing
+  repair). Routed round the south SRAMs, the feeds of tiles s1_t3 and s1_t2
+  ran 3.7 and 2.9 mm (2.9 and 2.0 mm apart in a straight line) with 0.60 and
+  0.48 pF on one clkinv_16, and their trunk inverter inputs read 0.920 and
+  0.801 ns of slew at ss in run 015, against the 0.75 ns limit. A feed whose
+  trunk inputs read more than 0.70 ns there gets a clkbuf_16 in its feed
+  inverter's place, on the root inverter's net, and the feed inverter moves to
+  the midpoint between the gate row and its farthest trunk inverter (moved out
+  of a macro's keep-out), so each of the two drivers sees about half the wire
+  and the tile keeps its polarity. Relay inverters on the mux's own net, which
+  would have kept the stage count, took the mux2_4's output slew from 0.39 to
+  1.13 ns and every clock 0.7 ns later, so the mux keeps its two root
+  inverters as its only loads.
+* A relay costs its tile a stage. The balance step then takes the balance
+  buffer nearest the rib off every clone of a relayed tile that rises more
+  than 0.15 ns (half a clkbuf_2 at ss) after the latest clone of the other
+  tiles. Both steps measure at ss only. The ECO's hold repair at ff in both
+  modes follows them, and the clock report checks the result at ss and ff.
+
+In run 016 the relays went on s1_t2, s1_t3 and s2_t2 (0.801, 0.920 and
+0.747 ns) and 73 balance buffers came off, 72 of them in s2_t2. On the
+sign-off extraction of the final layout:
+
+==============================  ==============================  ==========  ==========
+Relayed path of s1_t3           Figure                          ss (ns)     ff (ns)
+==============================  ==============================  ==========  ==========
+relay (clkbuf_16), first half   slew at the feed inverter       0.644       0.315
+moved feed inverter             arrival at its output           2.190       0.860
+second half of the wire         slew at the trunk input         0.538       0.263
+trunk input                     arrival                         2.410       0.980
+trunk input of s0_t0            arrival, no relay               1.560       0.610
+==============================  ==============================  ==========  ==========
+
+The relayed tiles' trunks are thus 0.57 to 0.85 ns later than the nearest
+tile's at ss and 0.23 to 0.37 ns at ff, and their clones have that much less
+balance delay in front of them. A buffer stage and a wire do not scale alike
+between corners, so the spread of run 016 is larger at ss than before (clk_root
+0.582 against 0.479 ns) while ff stays at 0.274 ns. Insertion is 3.310 ns at ss
+and 1.285 ns at ff.
 
 The clones take the original gate's GATE and SCE nets, so every clone of
 ``u_gate_half`` opens on the same phase of the counter, and in ``test_mode``
