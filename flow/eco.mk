@@ -1,7 +1,7 @@
 # Timing ECO on the routed database, ahead of fill (flow/eco.tcl)
 
 ECO_DIR := $(FLOW_BUILD)/eco
-ECO := ECO_DIR=$(ECO_DIR) $(OPENROAD) flow/eco.tcl
+ECO := ECO_DIR=$(ECO_DIR) ECO_REF=$(RESULTS)/5_2_route.odb $(OPENROAD) flow/eco.tcl
 ECO_SDC := constraints/updraft_bgs.sdc constraints/updraft_bgs_func.sdc constraints/updraft_bgs_shift.sdc
 ECO_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ECO_PASSES := ss_100C_1v60:func ss_100C_1v60:shift ff_n40C_1v95:func ff_n40C_1v95:shift

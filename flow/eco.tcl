@@ -431,9 +431,10 @@ switch $step {
     route {
         # The changed nets are routed in a session of their own around the rest held as special
         # wires (flow/eco_held.py), and spliced back into this database's DEF (flow/eco_splice.py).
-        # If that leaves a net open or a violation, a second round frees the held signal nets
-        # that block it (those named in a violation, and those with wires within free_reach of an
-        # open net's pins) and routes them again with the rest.
+        # Held nets with li1 wires over a changed cell are freed first. If the route leaves a net
+        # open or a violation, a further round frees the held signal nets that block it (those
+        # named in a violation, and those with wires within free_reach of an open net's pins) and
+        # routes them again with the rest.
         read_db $::env(ECO_IN)
         set block [ord::get_db_block]
         set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
@@ -478,7 +479,8 @@ switch $step {
         set here [file dirname $eco_script]
         set freed {}
         set guided 0
-        for {set round 1} {$round <= 2} {incr round} {
+        set rounds 4
+        for {set round 1} {$round <= $rounds} {incr round} {
             # Global routes for the freed nets
             set ruled_nets {}
             foreach net [$block getNets] {
@@ -530,7 +532,7 @@ switch $step {
 
             set failed ""
             foreach {label command} [list \
-                held [list env ECO_DIR=$work NUM_CORES=$threads openroad -no_init -threads $threads -python -exit $here/eco_held.py] \
+                held [list env ECO_DIR=$work ECO_REF=[expr {[info exists ::env(ECO_REF)] ? $::env(ECO_REF) : ""}] NUM_CORES=$threads openroad -no_init -threads $threads -python -exit $here/eco_held.py] \
                 splice [list python3 $here/eco_splice.py $work/held.def $work/held_routed.def $work/route_nets.txt $work/spliced.def] \
                 check [list env ECO_STEP=route_check ECO_DIR=$work ECO_OUT=$::env(ECO_OUT) NUM_CORES=$threads \
                            openroad -no_init -threads $threads -exit $eco_script]] {
@@ -541,7 +543,22 @@ switch $step {
                 }
             }
             if {$failed eq ""} break
-            if {$failed ne "check" || ![file exists $work/route.txt] || $round == 2} break
+
+            # Held nets with li1 wires over the changed cells are freed before any routing
+            set blockers {}
+            if {$failed eq "held" && [file exists $work/route_blockers.txt]} {
+                set blockers [split [string trim [exec cat $work/route_blockers.txt]] \n]
+            }
+            if {[llength $blockers] > 0 && $round < $rounds} {
+                foreach name $blockers {
+                    if {$name ni $freed} {
+                        lappend freed $name
+                    }
+                }
+                utl::report "ECO route: round $round frees [llength $blockers] held nets with li1 wires over changed cells"
+                continue
+            }
+            if {$failed ne "check" || ![file exists $work/route.txt] || $round == $rounds} break
 
             # Second round: the held signal nets in each violation, and those within free_reach
             # of an open net's pins, are routed again too
@@ -589,7 +606,7 @@ switch $step {
             set out [open $work/route.txt a]
             puts $out "nets_freed [llength $freed]"
             puts $out "nets_given_guides $guided"
-            puts $out "rounds [expr {min($round, 2)}]"
+            puts $out "rounds [expr {min($round, $rounds)}]"
             close $out
         }
         if {$failed eq "check" && [file exists $work/route.txt]} {
