@@ -6,9 +6,10 @@ outline is an L, a square with the northeast corner left free so that the SoC
 can place the tuner DFE there, right next to the pins that take its samples.
 The block contains ten OpenRAM SRAMs and about 115,000 placed cells, and it
 runs on ``clk_root`` at 81.92 MHz with two divided clocks of its own. The
-figures here come from run 011 unless they name run 012, 013 or 015. Run 015
-is the layout that the flow now builds, and run 012 that of the last whole
-sign-off run. They have run 011's outline and pins, with smaller clock leaves
+figures here come from run 011 unless they name run 012, 013, 015 or 016.
+Run 016 is the layout that the flow now builds: run 015's routed database with
+the ECO stage's clock feed relays and hold repair. Run 012 is that of the last
+whole sign-off run before it. They have run 011's outline and pins, with smaller clock leaves
 and placements of their own, so the figures of run 011 that depend on
 placement are a guide only. The SRAMs have a typical Liberty only, so every timing
 figure that passes through an SRAM is an estimate.
@@ -22,7 +23,7 @@ smaller outline of run 009 onwards. The LEF and the three Liberty abstracts
 are committed in ``views/`` (``make publish_views`` copies them there), and
 every whole sign-off run compares them with ``build/handoff`` through the
 ``[[rebuilt]]`` entries of its configuration. The committed files are those
-of run 015.
+of run 016.
 
 Outline and pins
 ----------------
@@ -96,7 +97,7 @@ clock pin that the clock reaches, the divided domains included. The figures
 are without on-chip derates, as the rest of the abstract's arcs, and the SoC's
 own drive to the pin comes on top.
 
-The table gives the rising edge in run 015, earliest to latest. "Through the
+The table gives the rising edge in run 016, earliest to latest. "Through the
 abstract" adds the drive of a ``sky130_fd_sc_hd__buf_4`` at the pin, as the
 hand-off SDC sets it, and "routed" is the block's own arrival at the same
 clock pins under sign-off's constraints.
@@ -104,12 +105,12 @@ clock pins under sign-off's constraints.
 ==============================  =================  =================  =================
 Clock pin (ns)                  ss_100C_1v60       tt_025C_1v80       ff_n40C_1v95
 ==============================  =================  =================  =================
-``clk_root``, in the abstract   2.516 to 3.009     1.371 to 1.676     0.930 to 1.135
-``clk_root``, through it        2.582 to 3.075     1.409 to 1.714     0.955 to 1.160
-``clk_root``, routed            2.594 to 3.085     1.415 to 1.719     0.958 to 1.163
-``pclk``, in the abstract       2.015 to 2.119     1.106 to 1.163     0.737 to 0.777
-``pclk``, through it            2.533 to 2.637     1.407 to 1.464     0.941 to 0.981
-``pclk``, routed                2.646 to 2.749     1.451 to 1.507     0.958 to 0.997
+``clk_root``, in the abstract   2.484 to 3.076     1.353 to 1.744     0.917 to 1.196
+``clk_root``, through it        2.549 to 3.142     1.390 to 1.782     0.942 to 1.221
+``clk_root``, routed            2.561 to 3.151     1.396 to 1.787     0.945 to 1.224
+``pclk``, in the abstract       2.014 to 2.119     1.105 to 1.162     0.736 to 0.776
+``pclk``, through it            2.532 to 2.636     1.406 to 1.463     0.941 to 0.980
+``pclk``, routed                2.645 to 2.748     1.450 to 1.507     0.957 to 0.997
 ==============================  =================  =================  =================
 
 Read through the abstract, the SoC's timer reports these as internal clock
@@ -361,8 +362,8 @@ tt_025C_1v80    336         -0.064 ns (``res_phase`` setup)       -0.064 ns (``r
 ff_n40C_1v95    336         -0.049 ns (``res_phase`` setup)       -0.049 ns (``res_phase`` setup)
 ==============  ==========  ===================================  ===================================
 
-Run 012 gave +0.147, +0.064 and -0.034 ns, and run 015, whose views are
-committed, +0.142, -0.064 and -0.049 ns over all ports.
+Run 012 gave +0.147, +0.064 and -0.034 ns, and runs 015 and 016 (whose views
+are committed) +0.142, -0.064 and -0.049 ns over all ports.
 
 The stated margin is 0.20 ns on every port check and on the insertion, at
 every corner, and all three corners pass. A positive difference means the

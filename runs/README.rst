@@ -29,6 +29,7 @@ Run                             Cells        Stage reached     WNS ns    TNS ns 
 013_constants                   98,901       GDS, sign-off     +0.384    0.000     +0.030    0         0        7.035
 014_six_register_leaves         98,901       detailed route    +0.543    0.000     -0.061    0         0        7.035
 015_balance_on_global_routes    98,901       GDS, sign-off     +0.073    0.000     -0.041    0         0        7.035
+016_feed_relays_held_eco        98,901       GDS, sign-off     +0.200    0.000     +0.033    0         0        7.035
 ==============================  ===========  ================  ========  ========  ========  ========  =======  ==========
 
 Cells are those of the synthesized netlist. The die area is the L: the square less
@@ -92,3 +93,10 @@ Run 015 balances the gate clones again on global routes, cuts clock leaves into
 cells after global routing on 49.0% of the L core, with 4.49 m of wire, and its
 figures are sign-off's in the layout and timing groups. Its hold figure is the
 one shift-mode endpoint at ff that the rejected ECO had mended.
+
+Run 016 is run 015's routed database through the new ECO stage: relays on the
+three longest clock feeds, 73 balance buffers taken off, 34 hold buffers, all
+routed around the rest of the layout held in place. Its figures are sign-off's
+layout and timing groups on the layout of commit 17ecdd3; the whole run with
+``--record`` is on commit 74cab30, whose layout had one LVS short from the
+route step (``016_feed_relays_held_eco.rst``).

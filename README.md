@@ -8,9 +8,9 @@ in the next, reads the ensemble ID and grades the link, and streams a record to
 service following. It is one flat block, `updraft_bgs`, in sky130hd with ten
 OpenRAM SRAMs, running at 81.92 MHz with on-block 40.96 and 20.48 MHz clocks.
 
-![layout of run 015](runs/layout_015.png)
+![layout of run 016](runs/layout_016.png)
 
-The final layout of run 015: SRAMs in blue with their orientation, registers
+The final layout of run 016: SRAMs in blue with their orientation, registers
 in red, other cells in grey, and the clock network drawn as straight lines from
 each driver to its loads. The feeds fan out from the gate row at the `clk_root`
 pin (bottom centre) to five spines, whose ribs carry the cloned clock gates.
@@ -24,38 +24,33 @@ in [doc/integration.rst](doc/integration.rst).
 
 **The design is not signed off.** The RTL is complete at full size and frozen
 (commit 791cb2b; commit 676ae43 rewrites one line for Icarus with the same
-logic). The flow at this commit builds run 015's layout
-(`runs/015_balance_on_global_routes.rst`): run 013's netlist and placement,
-with clock leaves cut into 75 um bands, the gate clones balanced again on
-global-route parasitics, and long nets buffered with a 50% slew margin ahead of
-antenna repair. Run 015 was signed off in every layout and timing group (20 groups pass,
-among them drc, lvs, antenna, power and ir). There
-the project's clock report passes at ss and ff for the first time, clock pin
-slew at tt passes, and slew at ss is down to 4 pins at the ends of the two
-longest clock feeds. Its ECO was rejected by the acceptance stage, so the final
-layout is the detailed route, which misses hold by 0.041 ns on one shift-mode
-endpoint at ff. The committed views in `views/` are run 015's.
+logic). The flow at this commit builds run 016's layout
+(`runs/016_feed_relays_held_eco.rst`): run 015's routed database
+through an ECO stage that relays the three longest clock feeds, rebalances the
+clones that the relays made late, repairs hold, and routes only the nets that
+changed while holding every other net in place. On run 016's final layout every
+layout and timing group of sign-off passes (`--only`, commit 17ecdd3): setup,
+hold, slew, clocks, drc, lvs, antenna, power and ir among them. The committed
+views in `views/` are run 016's.
 
-The last whole sign-off run is that of run 012 (`runs/012_small_leaves.rst`) at
-commit 7455ecd, recorded in `runs/signoff.csv`. It took 3 hours 31 minutes at
-`-j 10` and passed 25 groups, among them the gate-level bench on the final
-netlist from all four starts. On run 015's final netlist a gatesim-only run
-passed as well (18 of 18 items).
-Figures marked run 015 come from its layout and timing run; the others are run
-012's. Open are `slack` (the hold miss above), `electrical`
-(the four feed pins), `rtl` (a fault of the check) and `mutants` (25 of 30).
+The last whole sign-off run (`--record`, `runs/signoff.csv`) is on commit
+74cab30, the first version of run 016's layout, whose ECO route left one short
+that LVS found; commit 17ecdd3 fixed the route step and its layout passes LVS.
+Both layouts have the same final netlist, and the gate-level bench passed on it
+in the whole run. Open are `rtl` (a fault of the check, a `tool:` row) and
+`mutants` (25 of 30 against 26), and the design is 2.5 times its planned size.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Transform and demodulation per symbol | 20,160 clk_root cycles | 15,395 (acquisition PRS, largest) | bench `workload`, 7455ecd |
 | Viterbi rate | 4.0 clk_half cycles a bit | 2.016 at `ACS_UNITS` = 32 | bench `workload`, 7455ecd |
-| Setup, routed, every mode and corner | 0 ns | +0.073 ns (functional, ss, `u_dem.u_sweep.magnitude_lane[13]`); +2.535 at tt, +3.254 at ff; run 012 +0.511 | run 015 |
-| Hold, routed, every mode and corner | 0 ns | -0.041 ns (open, `u_apb.reg_wdata[30]` in shift mode at ff); functional +0.075 ns at ff; run 012 +0.002 ns | run 015 |
-| Insertion delay from clk_root | 3.5 ns | 3.240 ns at ss, 1.221 ns at ff | run 015 |
-| Skew within a domain | 0.6 ns | at ss: clk_root 0.479, clk_half 0.451, clk_qtr 0.249, SRAM pins 0.404 ns; at ff 0.197 at most | run 015 |
-| Root-half and root-quarter arrival difference | 0.5 ns | 0.343 ns at ss, 0.145 ns at ff | run 015 |
-| Clock pin slew | 150 ps | within the limit at tt on every clock pin (sign-off's `clocks` slew items pass) | run 015 |
-| Data slew | 0.75 ns | 4 pins over at ss (open), the trunk inverter inputs of the two longest feeds, worst 0.920 ns; none at tt and ff | run 015 |
+| Setup, routed, every mode and corner | 0 ns | +0.200 ns (functional, ss, `u_dem.u_sweep.magnitude_lane[22]`); +2.509 at tt, +3.253 at ff | run 016 |
+| Hold, routed, every mode and corner | 0 ns | +0.033 ns (ff, both modes); shift mode +0.116 at tt, +0.321 at ss | run 016 |
+| Insertion delay from clk_root | 3.5 ns | 3.310 ns at ss, 1.285 ns at ff | run 016 |
+| Skew within a domain | 0.6 ns | at ss: clk_root 0.582, clk_half 0.449, clk_qtr 0.276, SRAM pins 0.507 ns; at ff 0.274 at most | run 016 |
+| Root-half and root-quarter arrival difference | 0.5 ns | 0.347 ns at ss, 0.144 ns at ff | run 016 |
+| Clock pin slew | 150 ps | within the limit at tt on every clock pin (sign-off's `clocks` group passes) | run 016 |
+| Data slew | 0.75 ns | no pin over at any corner (sign-off's `electrical` passes); 0.644 ns at the relayed s1_t3 feed inverter at ss | run 016 |
 | Static IR drop per rail | 3% | 0.62% on the worst rail (workload, 98.5 mW at tt; run 012 0.61%, 95.4 mW) | run 015 |
 | Utilization of the L core | 45% at the start | 45.1% at floorplan, 49.0% after global routing | run 015 |
 | Cell count | about 38,000 (estimate) | 95,404 logic cells after synthesis, 115,765 placed after global routing | 676ae43, run 012 |
@@ -83,25 +78,28 @@ Closed:
 - The bench passes all nine runs on the RTL, coverage is 99.0% of lines and 98.2% of branches with
   nothing excluded, and 18 of 20 control mutants are caught.
 - Setup and hold, output hold in shift mode included, at every mode and corner
-  (runs 011, 012 and 013), with no ECO change. Run 015 misses hold on one
-  shift-mode endpoint (below).
+  (runs 011, 012 and 013 with no ECO change, and run 016 after its ECO).
 - The project's clock report at ss and ff: skew, insertion and root-half
-  arrival differences within their limits (run 015).
-- Clock pin slew at tt on every pin (run 015).
+  arrival differences within their limits (runs 015 and 016).
+- Clock pin slew at tt on every pin (runs 015 and 016).
+- Data slew at every corner (run 016): the two long feeds that missed in run
+  015 carry relays.
 - Clock insertion within 3.5 ns at ss and ff in runs 011 to 013, and sign-off's
   port skew.
-- Capacitance, fanout and port buffers (runs 011 to 015). Data slew at tt and
-  ff (runs 013 and 015).
+- Capacitance, fanout and port buffers (runs 011 to 016).
 - Scan: eight chains of 938 and 939 flops stitched by location, seven lockup
   latches, port buffers on `scan_clk` and `scan_out`.
-- Hand-off views (`make views`) of run 015: LEF, Liberty at three corners,
+- Hand-off views (`make views`) of run 016: LEF, Liberty at three corners,
   netlists, SPEF, resolved SDC and the crossing list. The abstract is within
   0.142 ns of the routed block (margin 0.200) once the block's clock
   reconvergence credit, which a Liberty abstract cannot carry, is left out of
   the comparison; four bad cases are rejected. LEF and Liberty are committed
   in `views/` and compared by every whole sign-off run.
 - A timing ECO stage on the routed database, with an acceptance stage that
-  keeps the routed database when the ECO opens or deepens a miss.
+  keeps the routed database when the ECO opens or deepens a miss. Its route
+  holds every unchanged net as special wires, so the clock network stays as
+  routed (run 016); until run 015 the router rerouted the clock network and
+  the ECO was rejected.
 - Constants propagated across the former module boundaries in the netlist
   stage, proved by sign-off's `equiv` (run 013).
 - The gate-level bench on the synthesized and the final netlist, every run
@@ -113,14 +111,6 @@ Closed:
   rebuilt, design and goals.
 
 Open, each in `signoff/pending` or below:
-- Data slew at ss: 4 pins in run 015 (375 in run 012, 231 in run 013), the
-  trunk inverter inputs at the end of the two longest clock feeds, worst
-  0.920 ns against 0.75.
-- Hold in shift mode at ff: -0.041 ns on `u_apb.reg_wdata[30]` in run 015.
-- The ECO's detailed route reroutes every double-rule clock net, which moves
-  clock arrivals by up to 0.5 ns, so the ECO was rejected in runs 011 to 015.
-  The router reads the jogs that it leaves in double-width wire back as
-  spacing violations. A rule at default width is the next step.
 - Sign-off's `rtl` check fails on registers that synthesis merged and memory
   words that it widened; this is a fault of the check (a `tool:` row), and
   `equiv` and the gate-level bench stand in.
@@ -131,6 +121,13 @@ Open, each in `signoff/pending` or below:
 - The Liberty abstract's `pclk` insertion is 0.11 ns short of the routed
   block's at ss, so APB port hold reads up to 0.148 ns optimistic through it.
 - Release 1.0 is not made, since sign-off is not passed.
+- No whole sign-off run has been made on the layout of commit 17ecdd3; its
+  figures come from the whole run on 74cab30 (same netlist) and from a run of
+  the layout and timing groups on it.
+- The clk_root skew at ss is 0.582 ns against 0.6, the least margin of any
+  clock figure. The relays are chosen at ss only.
+- The APB side misses a one-cycle `rst_n` pulse when `pclk` runs much slower
+  than the interface's 50 MHz (own pending row `apb_slow_pclk_reset`).
 - Known weakness: the null detector loses nulls below about 12 dB SNR while the
   decoder works from about 6 dB.
 - The bench takes 70 s for its nine runs, over the 40 s aim.
