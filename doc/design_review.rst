@@ -270,7 +270,7 @@ whether it has run yet.
      - high
      - The relay and balance steps run ahead of the ECO's repair passes, which
        repair hold at ss and ff in both modes on the relayed database.
-     - Run 016 ECO report: 34 hold buffers, then hold +0.034 ns at ff in both
+     - Run 016 ECO report: 34 hold buffers, then hold +0.033 ns at ff in both
        modes, +0.116 at tt, +0.291 and +0.321 at ss. Sign-off ``slack`` on the
        final layout.
    * - DR-30

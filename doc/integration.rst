@@ -386,21 +386,20 @@ run 011. ``make handoff_check_bad`` runs all four.
 Open items and known weaknesses
 -------------------------------
 
-* The design is not signed off. In the whole sign-off run of run 012, setup,
-  hold, output hold in shift mode and the port skew pass at every corner.
-  These remain open: the clock pin slew at tt (169.19 ps on 48 of 7,514
-  pins, limit 150), 375 pins over the slew limit at ss, sign-off's ``rtl``
+* The design is not signed off. On run 016's final layout every layout and
+  timing group of sign-off passes, setup, hold, slew, clock pin slew, port
+  skew, drc and lvs among them. These remain open: sign-off's ``rtl``
   comparison, which fails on a fault of the tool while ``equiv`` and
   ``gatesim`` stand in for it, and the mutant score. The synthesized design has
   95,404 logic cells against the specification's estimate of about 38,000.
-* The clock trees miss their own targets by a little in run 012. On sign-off's
-  parasitics at ss, insertion from ``clk_root`` reaches 3.241 ns at the
-  registers and 3.106 ns at the SRAM clock pins against a plan of 3.5 ns, the
-  skew in ``clk_half`` is 0.604 ns against 0.6, and one pair between
-  ``clk_root`` and ``surv_bank1``'s clock differs by 0.559 ns against 0.5. At
-  ff the insertion is at most 1.214 ns and the skew 0.240 ns. The SoC should
-  take the insertion from the abstracts of the layout that it integrates, not
-  from this note.
+* The clock trees meet their own targets in run 016, with little margin on
+  one figure. On sign-off's parasitics at ss, insertion from ``clk_root``
+  reaches 3.310 ns against 3.5, the skew of ``clk_root`` is 0.582 ns against
+  0.6, and the largest root-half pair differs by 0.347 ns against 0.5. At ff
+  the insertion is at most 1.285 ns and the skew 0.274 ns. Three far tiles
+  are reached through a relay on their feed, one stage more than the rest. The
+  SoC should take the insertion from the abstracts of the layout that it
+  integrates, not from this note.
 * The SRAMs have a typical Liberty only. Their timing is derated by 10% in
   every mode, and their power and drop figures are estimates.
 * The null detector loses nulls below about 12 dB SNR, while the decoder works

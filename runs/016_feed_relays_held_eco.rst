@@ -85,7 +85,7 @@ insertion, ss             3.240 ns       3.310 ns       3.5 ns
 skew clk_root, ss         0.479 ns       0.582 ns       0.6 ns
 skew clk_half, ss         0.451 ns       0.449 ns       0.6 ns
 skew clk_qtr, ss          0.249 ns       0.276 ns       0.6 ns
-skew SRAM pins, ss        0.404 ns       0.507 ns       0.6 ns
+skew SRAM pins, ss        0.404 ns       0.486 ns       0.6 ns
 root-half pair, ss        0.343 ns       0.347 ns       0.5 ns
 insertion, ff             1.221 ns       1.285 ns       3.5 ns
 skew, ff (largest)        0.197 ns       0.274 ns       0.6 ns
@@ -111,19 +111,38 @@ Setup at tt, ff             +2.535, +3.254  +2.509, +3.253
 Hold, worst                 -0.041 ns       +0.033 ns (ff)
 Hold, shift, tt             +0.037 ns       +0.116 ns
 Slew pins at ss             4               0
-Power (workload, tt)        98.55 mW        POWER
-IR drop, worst rail         0.62%           IRDROP
+Power (workload, tt)        98.55 mW        98.29 mW
+IR drop, worst rail         0.62%           0.62%
 ==========================  ==============  ==============
 
-On the final layout (``--only``, ``-j 8``): SOGROUPS. In the whole run on
-commit 74cab30: WHOLERUN.
+On the final layout (``--only``, ``-j 8``, 38 minutes) these pass: equiv,
+crossings, antenna, grid, placement, parasitics, electrical, slack, corners,
+macros, exceptions, clocks, constrained, sdc, routing, lvs, drc, power and ir;
+``rebuilt`` passed in a run of its own on its views::
+
+    SIGNOFF PARTIAL updraft_bgs (not signed off): 19 passed; not run: lock, design, bench, ...
+    PASS  rebuilt      4 of 4 items passed, 0 s
+
+The whole run on commit 74cab30 took 2 hours 7 minutes at ``-j 14``. It passed
+26 groups, gatesim among them (18 of 18 items, 7,592 s), and failed on the one
+short in ``routing`` and ``lvs``::
+
+    FAIL  routing  fail shorts: 1 shorts: clock_core_s1_t3_relay_clk to u_dem.u_sweep._09310_ on met1 at 1025.570 1353.370 um
+    OPEN  rtl      929 of 7353 registers' next states differ from the RTL (tool: row, unchanged)
+    OPEN  mutants  25 of 30 caught (1 others proved equivalent)
+    SIGNOFF FAIL updraft_bgs (not signed off): 26 passed; failed: routing, lvs; open: mutants, rtl
 
 What failed or was not checked
 ------------------------------
 
-The whole run is recorded in ``runs/signoff.csv`` with its LVS short, which
-the later layout does not have; no whole run has been made on the later
-layout. ``rebuilt`` was run on its views separately. Open after this run:
+The whole run is recorded in ``runs/signoff.csv`` with its short, which the
+later layout does not have; no whole run has been made on the later layout.
+``bench``, ``coverage``, ``mutants``, ``gatesim``, ``rtl``, ``size``,
+``structure`` and ``goals`` stand from the whole run, since the RTL and the
+final netlist are the same. The check for held wires over changed cells looks
+at li1 and mcons only; the short it cured showed on met1, at the held net's
+mcon landing, and a held met1 wire next to a new cell's pin would still be
+left to sign-off's ``routing`` and ``lvs`` to find. Open after this run:
 ``rtl`` (a fault of the check, unchanged) and the mutant bar (25 of 30). The
 relays and the balance removal are decided at ss only; ff is checked by the
 clock report and sign-off but not used in the choice.

@@ -47,12 +47,12 @@ in the whole run. Open are `rtl` (a fault of the check, a `tool:` row) and
 | Setup, routed, every mode and corner | 0 ns | +0.200 ns (functional, ss, `u_dem.u_sweep.magnitude_lane[22]`); +2.509 at tt, +3.253 at ff | run 016 |
 | Hold, routed, every mode and corner | 0 ns | +0.033 ns (ff, both modes); shift mode +0.116 at tt, +0.321 at ss | run 016 |
 | Insertion delay from clk_root | 3.5 ns | 3.310 ns at ss, 1.285 ns at ff | run 016 |
-| Skew within a domain | 0.6 ns | at ss: clk_root 0.582, clk_half 0.449, clk_qtr 0.276, SRAM pins 0.507 ns; at ff 0.274 at most | run 016 |
+| Skew within a domain | 0.6 ns | at ss: clk_root 0.582, clk_half 0.449, clk_qtr 0.276, SRAM pins 0.486 ns; at ff 0.274 at most | run 016 |
 | Root-half and root-quarter arrival difference | 0.5 ns | 0.347 ns at ss, 0.144 ns at ff | run 016 |
 | Clock pin slew | 150 ps | within the limit at tt on every clock pin (sign-off's `clocks` group passes) | run 016 |
 | Data slew | 0.75 ns | no pin over at any corner (sign-off's `electrical` passes); 0.644 ns at the relayed s1_t3 feed inverter at ss | run 016 |
-| Static IR drop per rail | 3% | 0.62% on the worst rail (workload, 98.5 mW at tt; run 012 0.61%, 95.4 mW) | run 015 |
-| Utilization of the L core | 45% at the start | 45.1% at floorplan, 49.0% after global routing | run 015 |
+| Static IR drop per rail | 3% | 0.62% on the worst rail (workload, 98.3 mW at tt; run 012 0.61%, 95.4 mW) | run 016 |
+| Utilization of the L core | 45% at the start | 45.1% at floorplan, 49.0% after global routing (cell area 842,300 um2 final) | run 016 |
 | Cell count | about 38,000 (estimate) | 95,404 logic cells after synthesis, 115,765 placed after global routing | 676ae43, run 012 |
 | Outline | L, notch 40% x 35%; die at most 8,203,233 um2 | 2,860 x 2,860 um (8,179,600 um2), notch 1,144 x 1,001 um | run 012 |
 | Coverage | 90% lines and branches | 99.0% lines, 98.2% branches | 7455ecd |
@@ -103,12 +103,13 @@ Closed:
 - Constants propagated across the former module boundaries in the netlist
   stage, proved by sign-off's `equiv` (run 013).
 - The gate-level bench on the synthesized and the final netlist, every run
-  from all four starts (run 015, and run 012 with patience 32 since the final netlist
+  from all four starts (runs 015 and 016, and run 012 with patience 32 since the final netlist
   simulates about 40 times slower than the synthesized one).
-- Sign-off groups that passed on run 012: size, structure, equiv, bench,
-  coverage, gatesim, crossings, grid, placement, antenna, parasitics, slack,
-  corners, lvs, exceptions, constrained, sdc, drc, routing, power, macros, ir,
-  rebuilt, design and goals.
+- Sign-off groups that pass on run 016 (the layout groups on 17ecdd3, the rest
+  in the whole run on 74cab30): lock, rebuilt, design, size, structure, bench,
+  crossings, equiv, antenna, coverage, placement, parasitics, electrical,
+  slack, corners, grid, lvs, exceptions, constrained, clocks, sdc, drc,
+  routing, macros, power, ir, gatesim and goals.
 
 Open, each in `signoff/pending` or below:
 - Sign-off's `rtl` check fails on registers that synthesis merged and memory
@@ -167,7 +168,7 @@ the sign-off command, which judges the design and is configured in
 | `make eco` | the flow up to the timing ECO on the routed database (`flow/eco.mk`), which `make gds` also runs |
 | `make views` | sign-off's extraction of the routed layout (`signoff run --only parasitics`), then the hand-off views into `build/handoff` (`flow/views.mk`) |
 | `make publish_views` | the views, with the LEF and Liberty abstracts copied into `views/` for a commit |
-| `make signoff` | everything from a clean checkout to the GDS and the views, then `signoff run signoff/updraft_bgs.toml` and the own checks on the routed layout (`make final_checks`). The whole sign-off run of run 012 took 3 hours 31 minutes at `-j 10`, most of it the gate-level bench on the final netlist |
+| `make signoff` | everything from a clean checkout to the GDS and the views, then `signoff run signoff/updraft_bgs.toml` and the own checks on the routed layout (`make final_checks`). The whole sign-off run of run 016 took 2 hours 7 minutes at `-j 14` (run 012: 3 hours 31 minutes at `-j 10`), most of it the gate-level bench on the final netlist |
 | `make check` | the project's own checks and their bad cases |
 | `python3 model/test_model.py` | the reference model's self-check |
 | `tests/unit/run_xfm.sh` (and the others) | one unit bench |
