@@ -135,11 +135,13 @@ short in ``routing`` and ``lvs``::
 What failed or was not checked
 ------------------------------
 
-The whole run is recorded in ``runs/signoff.csv`` with its short, which the
-later layout does not have; no whole run has been made on the later layout.
-``bench``, ``coverage``, ``mutants``, ``gatesim``, ``rtl``, ``size``,
-``structure`` and ``goals`` stand from the whole run, since the RTL and the
-final netlist are the same. The check for held wires over changed cells looks
+A second whole run (``--record``, ``-j 14``, 1 hour 58 minutes) on commit
+014ea07, with the final layout, replaced the first in ``runs/signoff.csv``::
+
+    PASS  gatesim      18 of 18 items passed, 7064 s
+    SIGNOFF OPEN updraft_bgs (not signed off): 28 passed; open: mutants, rtl
+
+The check for held wires over changed cells looks
 at li1 and mcons only; the short it cured showed on met1, at the held net's
 mcon landing, and a held met1 wire next to a new cell's pin would still be
 left to sign-off's ``routing`` and ``lvs`` to find. Open after this run:

@@ -96,7 +96,7 @@ one shift-mode endpoint at ff that the rejected ECO had mended.
 
 Run 016 is run 015's routed database through the new ECO stage: relays on the
 three longest clock feeds, 73 balance buffers taken off, 34 hold buffers, all
-routed around the rest of the layout held in place. Its figures are sign-off's
-layout and timing groups on the layout of commit 17ecdd3; the whole run with
-``--record`` is on commit 74cab30, whose layout had one LVS short from the
-route step (``016_feed_relays_held_eco.rst``).
+routed around the rest of the layout held in place. Its figures are sign-off's, from
+the whole run with ``--record`` on commit 014ea07 (SIGNOFF OPEN, 28 groups
+pass, ``rtl`` and ``mutants`` open). A first whole run on commit 74cab30 found
+one LVS short from the route step (``016_feed_relays_held_eco.rst``).

@@ -6,11 +6,11 @@ updraft_bgs,core_area_um2,7.93701e+06
 updraft_bgs,die_area_um2,8.1796e+06
 updraft_bgs,excepted_endpoints,176
 updraft_bgs,exceptions,10
-updraft_bgs,hold_slack_ns,0.034248
+updraft_bgs,hold_slack_ns,0.033306
 updraft_bgs,max_delays_ns,10
 updraft_bgs,period_ns,12.207
-updraft_bgs,power_mw,98.2915
-updraft_bgs,setup_slack_ns,0.20013
+updraft_bgs,power_mw,98.2901
+updraft_bgs,setup_slack_ns,0.20011
 updraft_bgs,synth_cells,98901
 updraft_bgs,timed_endpoints,34586
-updraft_bgs,wire_length_um,4.4844e+06
+updraft_bgs,wire_length_um,4.48441e+06

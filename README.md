@@ -29,16 +29,17 @@ logic). The flow at this commit builds run 016's layout
 through an ECO stage that relays the three longest clock feeds, rebalances the
 clones that the relays made late, repairs hold, and routes only the nets that
 changed while holding every other net in place. On run 016's final layout every
-layout and timing group of sign-off passes (`--only`, commit 17ecdd3): setup,
-hold, slew, clocks, drc, lvs, antenna, power and ir among them. The committed
+layout and timing group of sign-off passes: setup, hold, slew, clocks, drc,
+lvs, antenna, power and ir among them. The committed
 views in `views/` are run 016's.
 
 The last whole sign-off run (`--record`, `runs/signoff.csv`) is on commit
-74cab30, the first version of run 016's layout, whose ECO route left one short
-that LVS found; commit 17ecdd3 fixed the route step and its layout passes LVS.
-Both layouts have the same final netlist, and the gate-level bench passed on it
-in the whole run. Open are `rtl` (a fault of the check, a `tool:` row) and
-`mutants` (25 of 30 against 26), and the design is 2.5 times its planned size.
+014ea07 with run 016's final layout: SIGNOFF OPEN, 28 groups pass (gatesim 18
+of 18 items among them), and only `rtl` (a fault of the check, a `tool:` row)
+and `mutants` (25 of 30 against 26) are open. It took 1 hour 58 minutes at
+`-j 14`. An earlier whole run on commit 74cab30, the first version of the
+layout, failed `routing` and `lvs` on one short that the ECO route left; commit
+17ecdd3 fixed the route step. The design is 2.5 times its planned size.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -105,8 +106,7 @@ Closed:
 - The gate-level bench on the synthesized and the final netlist, every run
   from all four starts (runs 015 and 016, and run 012 with patience 32 since the final netlist
   simulates about 40 times slower than the synthesized one).
-- Sign-off groups that pass on run 016 (the layout groups on 17ecdd3, the rest
-  in the whole run on 74cab30): lock, rebuilt, design, size, structure, bench,
+- Sign-off groups that pass on run 016 (whole run on 014ea07): lock, rebuilt, design, size, structure, bench,
   crossings, equiv, antenna, coverage, placement, parasitics, electrical,
   slack, corners, grid, lvs, exceptions, constrained, clocks, sdc, drc,
   routing, macros, power, ir, gatesim and goals.
@@ -122,9 +122,6 @@ Open, each in `signoff/pending` or below:
 - The Liberty abstract's `pclk` insertion is 0.11 ns short of the routed
   block's at ss, so APB port hold reads up to 0.148 ns optimistic through it.
 - Release 1.0 is not made, since sign-off is not passed.
-- No whole sign-off run has been made on the layout of commit 17ecdd3; its
-  figures come from the whole run on 74cab30 (same netlist) and from a run of
-  the layout and timing groups on it.
 - The clk_root skew at ss is 0.582 ns against 0.6, the least margin of any
   clock figure. The relays are chosen at ss only.
 - The APB side misses a one-cycle `rst_n` pulse when `pclk` runs much slower
@@ -168,7 +165,7 @@ the sign-off command, which judges the design and is configured in
 | `make eco` | the flow up to the timing ECO on the routed database (`flow/eco.mk`), which `make gds` also runs |
 | `make views` | sign-off's extraction of the routed layout (`signoff run --only parasitics`), then the hand-off views into `build/handoff` (`flow/views.mk`) |
 | `make publish_views` | the views, with the LEF and Liberty abstracts copied into `views/` for a commit |
-| `make signoff` | everything from a clean checkout to the GDS and the views, then `signoff run signoff/updraft_bgs.toml` and the own checks on the routed layout (`make final_checks`). The whole sign-off run of run 016 took 2 hours 7 minutes at `-j 14` (run 012: 3 hours 31 minutes at `-j 10`), most of it the gate-level bench on the final netlist |
+| `make signoff` | everything from a clean checkout to the GDS and the views, then `signoff run signoff/updraft_bgs.toml` and the own checks on the routed layout (`make final_checks`). The whole sign-off run of run 016 took 1 hour 58 minutes at `-j 14` (run 012: 3 hours 31 minutes at `-j 10`), most of it the gate-level bench on the final netlist |
 | `make check` | the project's own checks and their bad cases |
 | `python3 model/test_model.py` | the reference model's self-check |
 | `tests/unit/run_xfm.sh` (and the others) | one unit bench |
