@@ -35,12 +35,14 @@ publish_views: views
 # Everything from a clean checkout to GDS and the views, then the whole sign-off and the own checks on the
 # final layout. The run's status and each check's are printed at the end.
 SIGNOFF_OUT := build/signoff/updraft_bgs
+# Extra arguments of the whole run, for example SIGNOFF_ARGS="-j 14 --record"
+SIGNOFF_ARGS ?=
 SIGNOFF_SPEF := $(SIGNOFF_OUT)/parasitics
 
 signoff: gds
 	$(MAKE) --no-print-directory views
 	@status=0; \
-	signoff run signoff/updraft_bgs.toml || status=1; \
+	signoff run signoff/updraft_bgs.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory final_checks || status=1; \
 	exit $$status
 
