@@ -1,15 +1,15 @@
 Updraft-BGS design review
 =========================
 
-The plan was read against the requirements by readers who had no part in it,
-each working concrete cases through it. Every finding below names the case that
-fails, what the plan now does about it, and the test or run that covers it. A
-second reading of the plan later added the cases numbered DR-16 to DR-21, and a
-reading of the revised clock network (inverter fishbone with cloned gates) the
-cases DR-22 to DR-27.
+Each finding below is a concrete case that the plan failed when it was read
+against the requirements, with what the plan now does about it and the test or
+run that covers it. A second reading of the plan added the cases DR-16 to
+DR-21, a reading of the revised clock network (inverter fishbone with cloned
+gates) the cases DR-22 to DR-27, and a reading of the feed relays DR-28 to
+DR-34.
 The bench runs named here are the plusargs of ``design.json``. Every one of
-them passes on the current RTL, and the rows that name a layout check say
-whether it has run yet.
+them passes on the current RTL, and the rows that name a layout check give
+the run in which it passed.
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +106,7 @@ whether it has run yet.
      - Test mux at the pin, gates just inside it, trunks of 1.5 to 2 mm stages,
        no clocked pin beyond 3.3 mm, the northwest slot left empty.
      - The project's clock report after the tree and after routing, at ss and
-       ff. Not run yet.
+       ff. Passes on the final layout of runs 015 and 016.
    * - DR-11
      - All ten macros have only typical Liberty, and the plan derated them by 5%
        like the cells.
@@ -120,8 +120,8 @@ whether it has run yet.
      - A strong buffer within 10 um of each pin, a run-time Liberty copy without
        the limit, an SDC transition we can hold, the pins listed under
        ``[[timing.macro_pin]]``.
-     - Sign-off ``electrical`` check at ss. Not run yet (needs a routed
-       design).
+     - Sign-off ``electrical`` check at ss. Passes on the final layout of run
+       016.
    * - DR-13
      - Two survivor banks and the FIB ring with 60 um channels need 1,655 um
        against 0.6 W = 1,680 um.
@@ -136,8 +136,8 @@ whether it has run yet.
      - medium
      - A channel of at least 25 um with rows and taps on every macro edge, and
        unused ports tied off.
-     - Floorplan check in CI, and sign-off ``routing`` (no opens). Routing not
-       run yet.
+     - Floorplan check in CI, and sign-off ``routing`` (no opens), which passes
+       on the final layout of run 016.
    * - DR-15
      - ``scan_en`` was read as held in every mode.
      - not taken
@@ -221,10 +221,12 @@ whether it has run yet.
        transition at tt, over the 150 ps clock-pin limit, and no larger gate
        exists in the library.
      - medium
-     - At most 10 flops on a clone, within 80 um.
-     - Sign-off ``clocks`` group, clock-pin slew at tt. Still open in run 011:
-       184.65 ps on 246 pins, on clones of 9 or 10 flops and one wide clone
-       of 7, so 10 flops within 80 um is not enough.
+     - At most 8 flops on a clone, within 60 um and a band of 75 um (10
+       within 80 um until run 011).
+     - Sign-off ``clocks`` group, clock-pin slew at tt. Open in run 011 with
+       184.65 ps on 246 pins, on clones of 9 or 10 flops and one wide clone of
+       7, so 10 flops within 80 um was not enough. Clones of at most 8 flops in
+       bands of 75 um pass from run 015 on.
    * - DR-25
      - On a ``dfe_sync`` phase change the half edge at E3 is skipped by logic
        outside the counter, so a root-side strobe derived from the counter
@@ -293,8 +295,8 @@ whether it has run yet.
      - The figures of the relayed network must come from routed and extracted
        wires, since 18 ps of skew margin decides the limit.
      - medium
-     - Every figure of the relays in the plan is from the final layout with
-       sign-off's own extraction.
+     - The figures of the relayed path in the plan are from the final layout
+       with sign-off's own extraction.
      - Run 016 record.
    * - DR-33
      - The stage table of the clock tree covers only the six-cell far path.

@@ -297,8 +297,8 @@ Constraints
 ~~~~~~~~~~~
 
 The block's SDC places every port budget after the mean clock arrival at the
-block's registers, through a reference pin that the sign-off helper picks.
-That helper is not available to the SoC, so each hand-off SDC gives the budget
+block's registers, through a reference pin that sign-off's ``at_mean_arrival``
+picks. That procedure is not available to the SoC, so each hand-off SDC gives the budget
 as a plain number measured from the clock edge at the port, at one corner.
 For example, ``dfe_sync`` has 5.5 ns of input delay after the mean ``clk_root``
 arrival, which at ss in run 011 becomes ``set_input_delay 8.3974 -max``. The

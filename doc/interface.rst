@@ -1,8 +1,8 @@
 Updraft-BGS interface
 =====================
 
-This document gives what can be seen at the ports of ``updraft_bgs`` and in its
-registers, closely enough to build a bench from. Timing budgets and the clock
+The SoC sees ``updraft_bgs`` through the ports and registers below, which are
+given closely enough to build a testbench from. Timing budgets and the clock
 structure are in the plan. Every multi-bit value is two's complement where it
 is called signed, and unsigned otherwise.
 
@@ -76,8 +76,8 @@ Port               Dir    Width  Clock     Function
 ``scan_out``       out    8      scan_clk  scan chain outputs, low in functional mode
 =================  =====  =====  ========  ==================================================
 
-Outputs change only after the rising edge of their clock. For ``res_data``,
-``res_valid`` and ``res_ready`` this means a ``clk_root`` edge that ends a cycle
+Outputs change only after the rising edge of their clock. For ``res_data`` and
+``res_valid`` this means a ``clk_root`` edge that ends a cycle
 in which ``res_phase`` was high. The bench and the SoC sample them at such edges
 only.
 

@@ -11,8 +11,7 @@ in sky130hd with ten OpenRAM macros, running at 81.92 MHz with on-block
 divided clocks of 40.96 and 20.48 MHz.
 
 What is seen at the ports and in the registers is in the interface document.
-This document covers the inside: the data flow, the units, memories, clocks,
-resets, floorplan and budgets. DAB figures come from ETSI EN 300 401, "Radio
+DAB figures come from ETSI EN 300 401, "Radio
 Broadcasting Systems; Digital Audio Broadcasting (DAB) to mobile, portable and
 fixed receivers", sections 5 (FIC), 10 (energy dispersal), 11 (convolutional
 coding), 14.3 (phase reference symbol), 14.5 (QPSK mapping) and 14.6 (frequency
@@ -311,7 +310,7 @@ Clock tree
 
 The clock network is one fishbone of inverters below each test mux, and the
 clock gates are its leaves. Every gate of the table above is cloned once for
-each cluster of up to 10 of its registers, and once for each SRAM clock pin,
+each cluster of up to 8 of its registers, and once for each SRAM clock pin,
 so a register is reached from the ``clk_root`` pin through the same six
 cells whatever its domain (seven in a tile whose feed has a relay, below).
 The stage delays below are those of the far path of the network as built on the placement estimate at ss_100C_1v60 (late, with
@@ -330,10 +329,11 @@ gate clone                      sdlclkp_4, 10 flops, 40 fF                   0.5
 total                                                                        2.98        1.22
 ==============================  ===========================================  ==========  ==========
 
-The loads are those of the network that the flow builds on the placed design,
-with the met3 and met4 capacitance of the placement estimate and the input
-transitions carried from stage to stage (0.49 ns into the far trunk at ss). The
-limit is 3.5 ns, so about 0.5 ns is left for the difference between the
+The loads are those of the network that the flow built on the placed design
+while a clone took up to 10 flops (runs 009 to 011). Clones of at most 8 flops
+from run 012 on lighten the last stage. The table uses the met3 and met4
+capacitance of the placement estimate and the input transitions carried from
+stage to stage (0.49 ns into the far trunk at ss). The limit is 3.5 ns, so about 0.5 ns is left for the difference between the
 estimate and the routed wires. The previous tree of clkbuf_16 stages reached
 4.4 ns on the estimate and 5.5 ns routed, because it paid the gate and a feed
 of two or three repeaters on every branch and took 0.35 to 0.45 ns for each
@@ -357,9 +357,9 @@ We build it in these steps (``flow/fishbone.tcl``):
   taken away again.)
 * Ribs run east and west of the spine every 150 um. The registers of one
   gate on one rib are first split into bands of 75 um in y, and each band
-  into runs no wider than 80 um, and each run into
+  into runs no wider than 60 um, and each run into
   clusters of equal size, each with a gate clone at its centroid. A clone
-  takes at most 10 flops, so its output transition stays under 150 ps at tt,
+  takes at most 8 flops, so its output transition stays under 150 ps at tt,
   and fewer (down to 6) as its tile's feed grows from 1 to 2.5 mm, which
   speeds up the far tiles. An SRAM clock pin gets a clone of its own just
   outside the macro halo in front of the pin.
@@ -414,9 +414,9 @@ trunk input of s0_t0            arrival, no relay               1.560       0.61
 The relayed tiles' trunks are thus 0.57 to 0.85 ns later than the nearest
 tile's at ss and 0.23 to 0.37 ns at ff, and their clones have that much less
 balance delay in front of them. A buffer stage and a wire do not scale alike
-between corners, so the spread of run 016 is larger at ss than before (clk_root
-0.582 against 0.479 ns) while ff stays at 0.274 ns. Insertion is 3.310 ns at ss
-and 1.285 ns at ff.
+between corners, so the spread of run 016 is larger than before at both
+corners (clk_root 0.582 against 0.479 ns at ss, and 0.274 against 0.197 ns at
+ff). Insertion is 3.310 ns at ss and 1.285 ns at ff.
 
 The clones take the original gate's GATE and SCE nets, so every clone of
 ``u_gate_half`` opens on the same phase of the counter, and in ``test_mode``
@@ -480,8 +480,9 @@ chains by location:
 * a synchronizer's first stage is always followed by its own second stage, so
   no chain ends on it and its output feeds nothing new.
 
-``scan_in`` and ``scan_out`` get buffers beside their pins. The 7,833 flops
-give chains of 979 and 980 flops with six lockup latches. In shift mode
+``scan_in`` and ``scan_out`` get buffers beside their pins. The 7,511 flops of
+the netlist since commit bf89e50 give chains of 938 and 939 flops with seven
+lockup latches (run 015). In shift mode
 (``test_mode`` 1, ``scan_en`` 1) every register runs on ``scan_clk`` through
 the muxes and the open gates.
 

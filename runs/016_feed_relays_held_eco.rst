@@ -7,13 +7,10 @@ other net as special wires, so the clock network no longer moves when the ECO
 is routed. Its first steps put relays on the three longest clock feeds and
 take balance buffers off the clones that the relays made late, and its repair
 passes then fix hold. The ECO was accepted, and sign-off passes every layout
-and timing group on the result. A whole sign-off run (``--record``, ``-j 14``)
-ran on the first version of this layout (commit 74cab30), in which LVS found
-one short that the route step caused. The route step was fixed (commit
-17ecdd3), the stage run again, and the layout and timing groups run
-again on the result (``--only``, ``-j 8``). Both layouts have the same final
-netlist, byte for byte, so the gate-level bench of the whole run stands for
-both.
+and timing group on the result. The figures come from a whole sign-off run
+(``--record``, ``-j 14``) on commit 014ea07 with the final layout. An earlier
+whole run on the first version of this layout (commit 74cab30) found one short
+that the route step caused, and commit 17ecdd3 fixed the route step.
 
 .. image:: layout_016.png
 
@@ -100,8 +97,8 @@ Timing ECO and sign-off
 
 The repair passes added 34 hold buffers at ff (29 in functional mode, 5 in
 shift mode); the last route freed 9 held nets over three rounds and ended with
-no violation. ``eco_accept`` kept the ECO. Sign-off's figures equal the ECO's
-own:
+no violation. ``eco_accept`` kept the ECO. Setup and hold in sign-off's
+figures below are those that the ECO's report gave on its own extraction:
 
 ==========================  ==============  ==============
 Item (sign-off)             run 015         run 016

@@ -4,13 +4,12 @@ Runs
 Each flow run that decided something has a record here, with lines from the tool
 reports and a picture of the layout. Up to run 005, timing is the flow's own at
 ss_100C_1v60 with both corners loaded, WNS and TNS over all setup groups, hold at
-ff_n40C_1v95, and clocks are ideal before the tree is built. Runs 006 to 008 give
-sign-off's figures on the routed layout, worst over both modes and all corners,
-as does run 011.
-DRC is the detailed router's count.
+ff_n40C_1v95, and clocks are ideal before the tree is built. Runs 006 to 008,
+011 to 013, 015 and 016 give sign-off's figures on the routed layout, worst over
+both modes and all corners. DRC is the detailed router's count.
 
 ==============================  ===========  ================  ========  ========  ========  ========  =======  ==========
-Run                             Cells        Stage reached     WNS ns    TNS ns    Hold ns   Overflow  DRC      Die mm2
+Run                             Cells        Stage reached     WNS ns    TNS ns    Hold ns   Overflow  DRC      L area mm2
 ==============================  ===========  ================  ========  ========  ========  ========  =======  ==========
 001_l_outline                   94,569       power grid        not run   not run   not run   not run   not run  7.133
 002_data_edge_channels          100,111      legalization      not run   not run   not run   not run   not run  7.182
@@ -32,8 +31,9 @@ Run                             Cells        Stage reached     WNS ns    TNS ns 
 016_feed_relays_held_eco        98,901       GDS, sign-off     +0.200    0.000     +0.033    0         0        7.035
 ==============================  ===========  ================  ========  ========  ========  ========  =======  ==========
 
-Cells are those of the synthesized netlist. The die area is the L: the square less
-the notch. Run 003 placed 108,117 cells (taps aside) on 46.0% of the L core, and
+Cells are those of the synthesized netlist. The last column is the area of the
+L, the square less the notch. Sign-off's die and core areas in ``signoff.csv``
+are those of the bounding box. Run 003 placed 108,117 cells (taps aside) on 46.0% of the L core, and
 its rerun 108,205 cells on 46.1%. Run 005's setup misses are three scan inputs
 behind lockup latches, which the flow's constraints time as functional paths and
 the sign-off modes do not. Run 006 routed 119,139 cells (taps and fill aside) on
@@ -79,10 +79,6 @@ Run 014 is run 013 with leaves of 6 registers and clones balanced to within
 database, since the ECO stage stopped on a placement check and the run has no
 final layout. Its settings were not adopted.
 
-Run 012 has clock leaves of at most 8 registers and a tie cell for every tie
-load. Its figures are the flow's own on global routes at ss, where both setup
-misses are scan paths that only the flow's SDC times.
-
 Two more records cover work outside the flow's stages. ``synth_sizing.rst``
 gives the cell counts at each ``ACS_UNITS`` setting and the choice of 32, and
 ``mutants.rst`` gives the five rounds of mutants on the bench and the
@@ -92,7 +88,7 @@ Run 015 balances the gate clones again on global routes, cuts clock leaves into
 75 um bands and buffers long nets ahead of antenna repair. It routed 115,660
 cells after global routing on 49.0% of the L core, with 4.49 m of wire, and its
 figures are sign-off's in the layout and timing groups. Its hold figure is the
-one shift-mode endpoint at ff that the rejected ECO had mended.
+one shift-mode endpoint at ff that the rejected ECO had repaired.
 
 Run 016 is run 015's routed database through the new ECO stage: relays on the
 three longest clock feeds, 73 balance buffers taken off, 34 hold buffers, all

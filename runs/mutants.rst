@@ -1,9 +1,9 @@
-Mutants: two rounds on the first passing bench
-==============================================
+Mutants on the bench
+====================
 
 ``signoff run signoff/updraft_bgs.toml --only lock,design,bench,mutants -j 6``
-draws 30 mutants over all modules and 20 in control logic and runs the seven
-bench runs on each. The bars are 26 of 30 and 14 of 20.
+draws 30 mutants over all modules and 20 in control logic and runs every
+bench run on each (seven in the first two rounds, nine from the fourth). The bars are 26 of 30 and 14 of 20.
 
 =========================  ===============  ===============  ================
 Round                      all modules      control logic    bench time
