@@ -6,11 +6,11 @@ outline is an L, a square with the northeast corner left free so that the SoC
 can place the tuner DFE there, right next to the pins that take its samples.
 The block contains ten OpenRAM SRAMs and about 115,000 placed cells, and it
 runs on ``clk_root`` at 81.92 MHz with two divided clocks of its own. The
-figures here come from run 011 unless they name run 012, 013, 015 or 016.
-Run 016 is the layout that the flow now builds: run 015's routed database with
-the ECO stage's clock feed relays and hold repair. Run 012 is that of the last
-whole sign-off run before it. They have run 011's outline and pins, with smaller clock leaves
-and placements of their own, so the figures of run 011 that depend on
+layout that the flow builds is run 016: run 015's routed database with the
+ECO stage's clock feed relays and hold repair, checked by the last whole
+sign-off run (commit 014ea07). Figures from earlier runs name their run. Runs
+011 to 016 share the outline and pins, but runs 012 on have smaller clock
+leaves and placements of their own, so the figures of run 011 that depend on
 placement are a guide only. The SRAMs have a typical Liberty only, so every timing
 figure that passes through an SRAM is an estimate.
 
@@ -200,8 +200,9 @@ supply pin, and the power grid must reach every one of them.
 =============================================  ======================  ======
 Figure                                         Value                   Run
 =============================================  ======================  ======
-workload power at tt, whole block              93.7 mW                 011
+workload power at tt, whole block              98.3 mW                 016
 of which the ten SRAMs                         63.3 mW (estimate)      011
+static drop, worst rail, from the feed points  0.62% (11.2 mV)         016
 static drop, VPWR, from the 23 feed points     10.7 mV, 0.60%          011
 static drop, VGND, from the 23 feed points     10.4 mV, 0.58%          011
 limit on each rail                             3% of 1.8 V (54 mV)
@@ -368,7 +369,7 @@ are committed) +0.142, -0.064 and -0.049 ns over all ports.
 The stated margin is 0.20 ns on every port check and on the insertion, at
 every corner, and all three corners pass. A positive difference means the
 abstract is optimistic. The APB ports take the ``pclk`` error described in the
-last open item, which makes their hold up to 0.148 ns optimistic at ss. Before
+last open item, which makes their hold up to 0.142 ns optimistic at ss in run 016. Before
 the credit was left out of the comparison, run 012 failed at ss on eight
 ``res_data`` and ``res_valid`` setup checks (-0.208 to -0.243 ns), and run 011
 passed by 5 ps.
@@ -413,5 +414,5 @@ Open items and known weaknesses
   warns (ODB-0176) and keeps the rest of the abstract, and its placer then
   treats the whole bounding box as the block's.
 * ``pclk`` enters on the west edge and runs about 1 mm to its clock mux. The
-  abstract sees that wire as pin capacitance, so its ``pclk`` timing differs
-  from the routed block's by up to 0.15 ns at ss in runs 011 and 012.
+  abstract sees that wire as pin capacitance, so its ``pclk`` insertion is
+  0.11 ns short of the routed block's at ss in run 016.

@@ -15,17 +15,17 @@ in red, other cells in grey, and the clock network drawn as straight lines from
 each driver to its loads. The feeds fan out from the gate row at the `clk_root`
 pin (bottom centre) to five spines, whose ribs carry the cloned clock gates.
 
-The plan is in [doc/plan.rst](doc/plan.rst), the ports and registers in
-[doc/interface.rst](doc/interface.rst), the review findings in
-[doc/design_review.rst](doc/design_review.rst), and what chip integration needs
-in [doc/integration.rst](doc/integration.rst).
+The [plan](doc/plan.rst) gives the design, the [interface](doc/interface.rst)
+its ports and registers, the [design review](doc/design_review.rst) the cases
+that the plan failed and how each is now covered, and the
+[integration notes](doc/integration.rst) what chip integration needs.
 
 ## Status
 
 **The design is not signed off.** The RTL is complete at full size and frozen
 (commit 791cb2b; commit 676ae43 rewrites one line for Icarus with the same
 logic). The flow at this commit builds run 016's layout
-(`runs/016_feed_relays_held_eco.rst`): run 015's routed database
+(run record *016 Feed relays and an ECO route that holds the rest* in `runs/`): run 015's routed database
 through an ECO stage that relays the three longest clock feeds, rebalances the
 clones that the relays made late, repairs hold, and routes only the nets that
 changed while holding every other net in place. On run 016's final layout every
@@ -43,8 +43,8 @@ layout, failed `routing` and `lvs` on one short that the ECO route left; commit
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Transform and demodulation per symbol | 20,160 clk_root cycles | 15,395 (acquisition PRS, largest) | bench `workload`, 7455ecd |
-| Viterbi rate | 4.0 clk_half cycles a bit | 2.016 at `ACS_UNITS` = 32 | bench `workload`, 7455ecd |
+| Transform and demodulation per symbol | 20,160 clk_root cycles | 15,395 (acquisition PRS, largest) | bench `workload`, 014ea07 |
+| Viterbi rate | 4.0 clk_half cycles a bit | 2.016 at `ACS_UNITS` = 32 | bench `workload`, 014ea07 |
 | Setup, routed, every mode and corner | 0 ns | +0.200 ns (functional, ss, `u_dem.u_sweep.magnitude_lane[22]`); +2.509 at tt, +3.253 at ff | run 016 |
 | Hold, routed, every mode and corner | 0 ns | +0.033 ns (ff, both modes); shift mode +0.116 at tt, +0.321 at ss | run 016 |
 | Insertion delay from clk_root | 3.5 ns | 3.310 ns at ss, 1.285 ns at ff | run 016 |
@@ -54,10 +54,10 @@ layout, failed `routing` and `lvs` on one short that the ECO route left; commit
 | Data slew | 0.75 ns | no pin over at any corner (sign-off's `electrical` passes); 0.644 ns at the relayed s1_t3 feed inverter at ss | run 016 |
 | Static IR drop per rail | 3% | 0.62% on the worst rail (workload, 98.3 mW at tt; run 012 0.61%, 95.4 mW) | run 016 |
 | Utilization of the L core | 45% at the start | 45.1% at floorplan, 49.0% after global routing (cell area 842,300 um2 final) | run 016 |
-| Cell count | about 38,000 (estimate) | 95,404 logic cells after synthesis, 115,765 placed after global routing | 676ae43, run 012 |
+| Cell count | about 38,000 (estimate) | 95,404 logic cells after synthesis, 115,660 placed after global routing | 676ae43, run 015 (the database of run 016) |
 | Outline | L, notch 40% x 35%; die at most 8,203,233 um2 | 2,860 x 2,860 um (8,179,600 um2), notch 1,144 x 1,001 um | run 012 |
-| Coverage | 90% lines and branches | 99.0% lines, 98.2% branches | 7455ecd |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 18 of 20 | 7455ecd |
+| Coverage | 90% lines and branches | 99.0% lines, 98.2% branches | 014ea07 |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 18 of 20 | 014ea07 |
 
 ### Freeze figures (commit 791cb2b)
 
@@ -94,12 +94,12 @@ Closed:
   netlists, SPEF, resolved SDC and the crossing list. The abstract is within
   0.142 ns of the routed block (margin 0.200) once the block's clock
   reconvergence credit, which a Liberty abstract cannot carry, is left out of
-  the comparison; four bad cases are rejected. LEF and Liberty are committed
+  the comparison. Four bad cases were rejected on run 013's views. LEF and Liberty are committed
   in `views/` and compared by every whole sign-off run.
 - A timing ECO stage on the routed database, with an acceptance stage that
   keeps the routed database when the ECO opens or deepens a miss. Its route
   holds every unchanged net as special wires, so the clock network stays as
-  routed (run 016); until run 015 the router rerouted the clock network and
+  routed (run 016). Until run 015 the router rerouted the clock network and
   the ECO was rejected.
 - Constants propagated across the former module boundaries in the netlist
   stage, proved by sign-off's `equiv` (run 013).
@@ -116,11 +116,12 @@ Open, each in `signoff/pending` or below:
   words that it widened; this is a fault of the check (a `tool:` row), and
   `equiv` and the gate-level bench stand in.
 - Mutants: 25 of 30 against 26; the five survivors are equivalent or
-  unreachable at the ports (`runs/mutants.rst`).
+  unreachable at the ports (run record *Mutants on the bench*).
 - The design is 2.5 times its planned cell count at every `ACS_UNITS` setting
-  (`runs/synth_sizing.rst`).
+  (run record *Sizing: ACS_UNITS at the first full synthesis*).
 - The Liberty abstract's `pclk` insertion is 0.11 ns short of the routed
-  block's at ss, so APB port hold reads up to 0.148 ns optimistic through it.
+  block's at ss, so APB port hold reads up to 0.142 ns optimistic through it
+  (run 016).
 - Release 1.0 is not made, since sign-off is not passed.
 - The clk_root skew at ss is 0.582 ns against 0.6, the least margin of any
   clock figure. The relays are chosen at ss only.
@@ -128,7 +129,8 @@ Open, each in `signoff/pending` or below:
   than the interface's 50 MHz (own pending row `apb_slow_pclk_reset`).
 - Known weakness: the null detector loses nulls below about 12 dB SNR while the
   decoder works from about 6 dB.
-- The bench takes 70 s for its nine runs, over the 40 s aim.
+- The bench took 63 s for its nine runs in the fifth mutant round, over the
+  40 s aim (148 s when run beside the flow's 8 threads).
 
 ## Layout of the repository
 
