@@ -134,26 +134,27 @@ four-phase handshake, bounded by ``set_max_delay 10.0 -ignore_clock_latency``
 in both directions with the hold check taken off. The full list, one row a
 register pair with the arrivals at ss and ff, is ``crossings.csv``.
 
-In run 011 the register pairs and their figures are these. A difference is
+In run 016 the register pairs and their figures are these. A difference is
 the launch arrival less the capture arrival, and a slack is against the
 10 ns bound.
 
 =====================================  =====  ===================================  =========================
 Crossing                               Pairs  ss                                   ff
 =====================================  =====  ===================================  =========================
-``clk_root`` to ``clk_half``           1,690  none over, worst -0.268 ns           none over, worst -0.096
-``clk_half`` to ``clk_root``           953    none over, worst +0.306 ns           none over, worst +0.111
-``clk_root`` to ``clk_qtr``            27     none over, worst +0.124 ns           none over, worst +0.051
-``clk_qtr`` to ``clk_root``            69     none over, worst -0.203 ns           none over, worst -0.082
-``pclk`` to core, synchronizer         2      slack 6.86 ns                        slack 9.03 ns
-``pclk`` to core, qualified payload    43     slack 6.91 ns                        slack 9.03 ns
-core to ``pclk``, synchronizer         3      slack 8.28 ns                        slack 9.49 ns
+``clk_root`` to ``clk_half``           1,690  none over, worst -0.347 ns           none over, worst -0.126
+``clk_half`` to ``clk_root``           953    none over, worst +0.330 ns           none over, worst +0.144
+``clk_root`` to ``clk_qtr``            27     none over, worst +0.081 ns           none over, worst -0.044
+``clk_qtr`` to ``clk_root``            69     none over, worst -0.153 ns           none over, worst -0.053
+``pclk`` to core, synchronizer         2      slack 7.09 ns                        slack 9.12 ns
+``pclk`` to core, qualified payload    43     slack 6.85 ns                        slack 9.01 ns
+core to ``pclk``, synchronizer         3      slack 8.29 ns                        slack 9.51 ns
 core to ``pclk``, qualified response   33     slack 7.93 ns                        slack 9.37 ns
 core to ``pclk``, scan lockup          1      slack 8.86 ns                        slack 9.68 ns
 =====================================  =====  ===================================  =========================
 
-The worst pair at ss runs from ``u_fic.u_fifo.read_pointer[1]`` (``clk_half``)
-into ``u_dem.u_diff.queue_count[4]``. The 56 pairs with an SRAM port run from
+The worst pair at ss runs from ``u_fic.u_traceback.next_segment[0]``
+(``clk_root``) into ``u_fic.step_limit[6]`` (``clk_half``). The sentences below on
+the SRAM pairs are from run 011. The 56 pairs with an SRAM port run from
 the ACS control registers into ``surv_bank0`` and ``surv_bank1``, and none of
 them differs by more than 0.290 ns there. The synchronizers are
 ``u_apb.busy`` and ``u_apb.drain_request`` into the core, and

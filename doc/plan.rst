@@ -511,13 +511,13 @@ from the synthesized area.
     y=0 +---------------------------------------------+
         x=0  res_*   clk_root, test ports      0.6W          x=W
 
-The six transform banks sit around the inner corner of the L, in the first
-slots of each leg, and the transform engine and demodulation sit in the body at
-that corner, so the engine reaches every bank within about 1 mm. The survivor
-banks sit along the south edge with the FIC decoder above them. Scan control
-sits on the west side with the FIB ring, the ensemble table and the APB pins.
-The ``clk_root`` pin sits on the south edge near x = 0.38 W, between the survivor
-banks, with the test mux and gate row just inside it.
+The six transform banks are placed around the inner corner of the L, in the
+first slots of each leg, and the transform engine and demodulation are placed
+in the body at that corner, so the engine reaches every bank within about 1 mm.
+The survivor banks line the south edge with the FIC decoder above them. Scan
+control is placed on the west side with the FIB ring, the ensemble table and
+the APB pins. The ``clk_root`` pin is on the south edge near x = 0.38 W,
+between the survivor banks, with the test mux and gate row just inside it.
 
 Every macro has signal pins on all four edges (port 0 mostly south and west,
 port 1 mostly north and east, and some of each on the south edge), and an

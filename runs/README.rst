@@ -96,3 +96,19 @@ routed around the rest of the layout held in place. Its figures are sign-off's, 
 the whole run with ``--record`` on commit 014ea07 (SIGNOFF OPEN, 28 groups
 pass, ``rtl`` and ``mutants`` open). A first whole run on commit 74cab30 found
 one LVS short from the route step (``016_feed_relays_held_eco.rst``).
+
+Run 016 was built again from a clean checkout (commit 32dddfc) on a new
+machine, with ``make gds`` and ``make -j 6 views`` into an empty build folder.
+The synthesized netlist has the same counts (98,901 cells, 7,511 registers),
+the global route the same clock figures (clk_root skew 0.450 ns on global
+routes) and the same 1,215 long wires for the slew repair, and detailed routing
+ended with no violation and 4.487 m of wire. The ECO stage put the same three
+relays on (trunk input slews 0.801, 0.920 and 0.747 ns at ss), took the same
+73 balance buffers off and added the same 34 hold buffers. Its own timing after
+the ECO is run 016's to the picosecond (setup +0.2001 ns at ss, hold +0.0333 ns
+at ff). The LEF and the three Liberty abstracts that ``make views`` wrote are byte for
+byte the committed ones of run 016 (sign-off's ``rebuilt`` passes), the
+abstract check gives the same differences (+0.142, -0.064 and -0.049 ns), and
+the crossing list has 2,739 root-divided pairs with none over 0.5 ns.
+``make gds`` took 5 hours 12 minutes, and its stage times are in the flow
+README. Only ``lock`` and ``rebuilt`` of sign-off were run on this build.

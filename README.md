@@ -1,5 +1,19 @@
 # Updraft-BGS
 
+**The block is not signed off, and release 1.0 is not made.** On run 016's
+layout sign-off ends OPEN with every layout and timing group passing. Three
+items remain:
+
+- Sign-off's `rtl` comparison, which fails on 929 of 7,353 registers because
+  it leaves registers that synthesis merged, and memory words that it
+  widened, without a partner. This is a fault of the check, and `equiv` and
+  the gate-level bench on the final netlist stand in and pass.
+- The mutant score, 25 of 30 against 26. Of the five survivors, two are proved
+  equivalent by the project's own miters and three are argued out of reach of
+  the ports.
+- The cell count, 95,404 logic cells against the specification's estimate of
+  about 38,000, at the planned `ACS_UNITS` of 32.
+
 Updraft-BGS is the background DAB ensemble scanner of a car radio SoC. While
 the main path plays, a second tuner visits other Band III frequencies in the
 gaps that the main demodulator grants. For each enabled entry of its table the
@@ -40,6 +54,15 @@ and `mutants` (25 of 30 against 26) are open. It took 1 hour 58 minutes at
 `-j 14`. An earlier whole run on commit 74cab30, the first version of the
 layout, failed `routing` and `lvs` on one short that the ECO route left; commit
 17ecdd3 fixed the route step. The design is 2.5 times its planned size.
+
+Run 016 was built again from a clean checkout of commit 32dddfc on a new
+machine (`make gds`, then `make -j 6 views`), and the build repeats it: the
+ECO's own timing is run 016's to the picosecond, and the LEF and Liberty
+abstracts are byte for byte the committed ones (sign-off's `rebuilt` passes).
+`make gds` took 5 hours 12 minutes from an empty build folder, so a release
+from a clean checkout (`make signoff SIGNOFF_ARGS="-j 14 --record --release"`,
+with its whole sign-off run of about 2 hours) takes about 7.5 hours. The
+release run has not been made on this build.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
