@@ -111,4 +111,7 @@ byte the committed ones of run 016 (sign-off's ``rebuilt`` passes), the
 abstract check gives the same differences (+0.142, -0.064 and -0.049 ns), and
 the crossing list has 2,739 root-divided pairs with none over 0.5 ns.
 ``make gds`` took 5 hours 12 minutes, and its stage times are in the flow
-README. Only ``lock`` and ``rebuilt`` of sign-off were run on this build.
+README. ``make final_checks`` on the sign-off extraction passes: the floorplan
+check, the clock report (insertion 3.310 ns at ss and 1.285 ns at ff, as in run
+016), the scan shift of all eight chains and the four-state simulation. Only
+``lock`` and ``rebuilt`` of sign-off were run on this build.
