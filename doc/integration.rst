@@ -28,7 +28,7 @@ of run 016.
 Outline and pins
 ----------------
 
-In run 011 the bounding box is 2,860 by 2,860 um and the notch is 1,144 um wide
+In run 016 the bounding box is 2,860 by 2,860 um and the notch is 1,144 um wide
 and 1,001 um tall, so the L spans x = 0 to 2,860 um up to y = 1,859 um and x = 0
 to 1,716 um above it. Signal pins sit on the edges, on met2 along horizontal
 edges (0.28 by 2 um) and on met3 along vertical ones (2 by 0.3 um). Their
@@ -117,11 +117,12 @@ Read through the abstract, the SoC's timer reports these as internal clock
 latency (``report_clock_latency -include_internal_latency``), and the
 consistency check holds the figures through the abstract to the routed ones
 within its margin. The sign-off budgets at the ports count from a register
-near the mean arrival. In run 013, for ``clk_root`` that register was
-reached 2.62 to 2.90 ns after the edge at the port at ss, 1.46 to 1.61 ns at tt and 0.99 to 1.10 ns at
-ff (early to late), and for ``pclk`` 2.61 to 2.89, 1.44 to 1.59 and 0.94 to
-1.03 ns. In run 011 the spread of the ``clk_root`` arrivals is within the clock
-trees' own targets at ss and ff, as the open items below describe.
+near the mean arrival, picked again at each corner. In run 016, for
+``clk_root`` that register is reached 2.68 to 2.97 ns after the edge at the
+port at ss, 1.49 to 1.65 ns at tt and 1.02 to 1.12 ns at ff (early to late),
+and for ``pclk`` 2.58 to 2.85, 1.41 to 1.56 and 0.94 to 1.04 ns. The spread of
+the ``clk_root`` arrivals is within the clock trees' own targets at ss and ff,
+as the open items below describe.
 
 Crossings
 ~~~~~~~~~
@@ -153,14 +154,14 @@ core to ``pclk``, scan lockup          1      slack 8.86 ns                     
 =====================================  =====  ===================================  =========================
 
 The worst pair at ss runs from ``u_fic.u_traceback.next_segment[0]``
-(``clk_root``) into ``u_fic.step_limit[6]`` (``clk_half``). The sentences below on
-the SRAM pairs are from run 011. The 56 pairs with an SRAM port run from
-the ACS control registers into ``surv_bank0`` and ``surv_bank1``, and none of
-them differs by more than 0.290 ns there. The synchronizers are
+(``clk_root``) into ``u_fic.step_limit[6]`` (``clk_half``). The 56 pairs with
+an SRAM port run from the decision registers of the ACS array and from the ACS
+control registers into ``surv_bank0`` and ``surv_bank1``, and none of them
+differs by more than 0.330 ns at ss or 0.144 ns at ff. The synchronizers are
 ``u_apb.busy`` and ``u_apb.drain_request`` into the core, and
 ``u_apb.acknowledge``, ``u_apb.drain_acknowledge`` and
 ``u_rst.core_in_reset`` back to ``pclk``. The scan lockup path
-(``scan_lockup_6`` into ``u_apb.address_q[2]``) is a chain passing into the APB
+(``scan_lockup_6`` into ``u_apb.address_q[6]``) is a chain passing into the APB
 registers and carries data in shift mode only.
 
 Resets
@@ -193,7 +194,7 @@ of two 5 um bands follows the L just inside the outline, VPWR outside and VGND
 inside, with the horizontal bands on met5 and the vertical ones on met4. The
 SoC feeds the block at the points that sign-off's drop analysis feeds, 23 on
 each net spread along the three met5 bands of the south edge, the notch and
-the north edge. In run 011 they lie 275 to 281 um apart, on the band centre
+the north edge. In run 016 they lie 275 to 281 um apart, on the band centre
 lines at y = 10.26, 1,847.50 and 2,848.46 um for VPWR and y = 17.26, 1,840.50
 and 2,841.46 um for VGND. The LEF gives each as a 5 by 5 um met5 port of the
 supply pin, and the power grid must reach every one of them.
@@ -224,7 +225,7 @@ block's own grid, which the LEF obstructs.
 Test
 ----
 
-In run 011 the block has eight scan chains of 938 and 939 flops, stitched by
+In run 016 the block has eight scan chains of 938 and 939 flops, stitched by
 location, with seven lockup latches where a chain passes from one clock
 branch to the next. Each chain runs from ``scan_in[k]`` to ``scan_out[k]``.
 
@@ -267,7 +268,7 @@ File                                   Made                                     
 ``updraft_bgs_CORNER.lib``             ``write_timing_model`` in                   a one-instance top against the routed block
                                        ``flow/views.tcl``, then                    (``scripts/check_abstract.tcl``), and read
                                        ``flow/views_liberty.py``                   by Yosys (``read_liberty -lib``) by hand
-``updraft_bgs.v``                      a copy of the flow's netlist                not here (run 011 shifted the scan chains
+``updraft_bgs.v``                      a copy of the flow's netlist                not here (run 016 shifted the scan chains
                                                                                    and ran the four-state bench on it)
 ``updraft_bgs_pg.v``                   ``write_verilog -include_pwr_gnd`` from     not checked
                                        the database (``flow/views_netlist.tcl``)
@@ -291,7 +292,7 @@ routed ring. On a grid of 9,409 points it checks that met1 to met4 are
 obstructed over the whole L and nowhere in the notch, and that the OVERLAP
 shapes cover exactly the L. The placement check adds an OVERLAP layer to the
 kit's technology, places the block with one buffer in the notch and one over
-the L, and runs the detailed placer. In run 011 the buffer in the notch moved
+the L, and runs the detailed placer. In run 016 the buffer in the notch moved
 0.96 um and the one over the L was moved 934 um, off the L. In run 008, without
 the OVERLAP shapes, the placer pushed both out of the bounding box.
 
@@ -303,13 +304,13 @@ block's registers, through a reference pin that sign-off's ``at_mean_arrival``
 picks. That procedure is not available to the SoC, so each hand-off SDC gives the budget
 as a plain number measured from the clock edge at the port, at one corner.
 For example, ``dfe_sync`` has 5.5 ns of input delay after the mean ``clk_root``
-arrival, which at ss in run 011 becomes ``set_input_delay 8.3974 -max``. The
+arrival, which at ss in run 016 becomes ``set_input_delay 8.4671 -max``. The
 file is otherwise sign-off's own constraint set as the timer read it, with
 the divided clocks generated at their gates. Each file is read back into a
 session of its own and must time every port as sign-off did, less the
 reconvergence credit that a reference pin's shared clock path earned it.
 
-In run 011 every port's setup and hold slack under the hand-off SDC came
+In run 016 every port's setup and hold slack under the hand-off SDC came
 within 0.0001 ns of sign-off's in both modes and at every corner. To get
 there, the delays of the 33 outputs on ``clk_half`` (``res_data`` and
 ``res_valid``) are moved in functional mode. With a plain number the timer
@@ -348,24 +349,25 @@ the abstract SDC and compares the worst setup and hold slack through every
 port with the routed block's own under the hand-off SDC at the same corner.
 The block's slacks are taken without clock reconvergence pessimism removal.
 With it, a port whose register shares the clock network with a divided
-clock's source earns a credit of up to 0.197 ns at ss (``res_data`` and
-``res_valid`` in run 012), and a Liberty abstract has no clock path inside
-from which to earn it. Through the abstract the SoC therefore sees those ports
-up to 0.2 ns worse than the block is, which is on the safe side.
+clock's source earns a credit, in run 016 up to 0.23 ns at ss on ``dfe_i``
+and 0.10 ns on ``res_data``, ``res_valid`` and ``res_ready``. A Liberty
+abstract has no clock path inside from which to earn it. Through the abstract
+the SoC therefore sees those ports up to 0.24 ns worse than the block is,
+which is on the safe side.
 
-In run 013 the figures are these.
+In run 016 the figures are these.
 
 ==============  ==========  ===================================  ===================================
 Corner          Port slack  Largest difference, all ports        Largest, APB ports aside
                 checks
 ==============  ==========  ===================================  ===================================
-ss_100C_1v60    336         +0.148 ns (``pwrite`` hold)           -0.101 ns (``res_phase`` setup)
-tt_025C_1v80    336         -0.064 ns (``res_phase`` setup)       -0.064 ns (``res_phase`` setup)
-ff_n40C_1v95    336         -0.049 ns (``res_phase`` setup)       -0.049 ns (``res_phase`` setup)
+ss_100C_1v60    336         +0.1420 ns (``paddr[6]`` hold)       -0.1005 ns (``res_phase`` setup)
+tt_025C_1v80    336         -0.0641 ns (``res_phase`` setup)     -0.0641 ns (``res_phase`` setup)
+ff_n40C_1v95    336         -0.0489 ns (``res_phase`` setup)     -0.0489 ns (``res_phase`` setup)
 ==============  ==========  ===================================  ===================================
 
-Run 012 gave +0.147, +0.064 and -0.034 ns, and runs 015 and 016 (whose views
-are committed) +0.142, -0.064 and -0.049 ns over all ports.
+Over all ports, run 012 gave +0.147, +0.064 and -0.034 ns, run 013 gave
++0.148, -0.064 and -0.049 ns, and run 015 gave the figures of run 016.
 
 The stated margin is 0.20 ns on every port check and on the insertion, at
 every corner, and all three corners pass. A positive difference means the
@@ -376,14 +378,14 @@ the credit was left out of the comparison, run 012 failed at ss on eight
 passed by 5 ps.
 
 The check was seen to fail on the ff abstract relabelled as ss
-(``tests/cases/abstract_bad/ff_as_ss.sed``). In run 013 it reported 322
-failures, off by up to 4.24 ns. The LEF read-back was seen to fail on the abstract with
+(``tests/cases/abstract_bad/ff_as_ss.sed``). In run 016 it reported 319
+failures, off by up to 4.57 ns. The LEF read-back was seen to fail on the abstract with
 ``gap_ack`` moved to met3 and ``res_valid`` left out
 (``tests/cases/abstract_lef_bad/pins.sed``), and the placement check on
 OVERLAP shapes that cover the notch (``no_notch.sed``). The SDC read-back was
 seen to fail on the ss SDC with the ``gap_ack`` budget raised to 12 ns
-(``tests/cases/handoff_sdc_bad/gap_ack.sed``), 3.6 ns worse than sign-off in
-run 011. ``make handoff_check_bad`` runs all four.
+(``tests/cases/handoff_sdc_bad/gap_ack.sed``), 3.53 ns worse than sign-off in
+run 016. ``make handoff_check_bad`` runs all four.
 
 Open items and known weaknesses
 -------------------------------
