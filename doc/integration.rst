@@ -7,8 +7,9 @@ can place the tuner DFE there, right next to the pins that take its samples.
 The block contains ten OpenRAM SRAMs and about 115,000 placed cells, and it
 runs on ``clk_root`` at 81.92 MHz with two divided clocks of its own. The
 layout that the flow builds is run 016: run 015's routed database with the
-ECO stage's clock feed relays and hold repair, checked by the last whole
-sign-off run (commit 014ea07). Figures from earlier runs name their run. Runs
+ECO stage's clock feed relays and hold repair. The build for release 1.0 is this
+layout as the flow rebuilt it from a clean checkout, checked by a whole
+sign-off run (commit 137b9a0). Figures from earlier runs name their run. Runs
 011 to 016 share the outline and pins, but runs 012 on have smaller clock
 leaves and placements of their own, so the figures of run 011 that depend on
 placement are a guide only. The SRAMs have a typical Liberty only, so every timing
@@ -203,10 +204,10 @@ supply pin, and the power grid must reach every one of them.
 Figure                                         Value                   Run
 =============================================  ======================  ======
 workload power at tt, whole block              98.3 mW                 016
-of which the ten SRAMs                         63.3 mW (estimate)      011
+of which the ten SRAMs                         63.3 mW (estimate)      016
 static drop, worst rail, from the feed points  0.62% (11.2 mV)         016
-static drop, VPWR, from the 23 feed points     10.7 mV, 0.60%          011
-static drop, VGND, from the 23 feed points     10.4 mV, 0.58%          011
+static drop, VPWR, from the 23 feed points     11.2 mV, 0.62%          016
+static drop, VGND, from the 23 feed points     10.8 mV, 0.60%          016
 limit on each rail                             3% of 1.8 V (54 mV)
 =============================================  ======================  ======
 
@@ -259,7 +260,7 @@ compares those with the ones built here.
 =====================================  ==========================================  ===========================================
 File                                   Made                                        Checked
 =====================================  ==========================================  ===========================================
-``updraft_bgs.gds``                    a copy of the flow's GDS, the file that     sign-off's DRC and LVS of run 011 on the
+``updraft_bgs.gds``                    a copy of the flow's GDS, the file that     sign-off's DRC and LVS at 137b9a0 on the
                                        sign-off reads, with its SHA-256            same file, and nothing more here
 ``updraft_bgs.lef``, ``pins.csv``      ``flow/views_lef.py`` from the database     read back with the kit's technology LEF
                                                                                    (``scripts/check_abstract_lef.py``), and
@@ -282,8 +283,8 @@ File                                   Made                                     
 
 The corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, and the modes func
 and shift. Every timing session runs on one thread and loads one corner, and
-``make -j2 handoff handoff_check_bad`` took 17 minutes on run 008 from an empty
-output folder.
+``make -j 6 views`` took 15 minutes on release 1.0's build from an empty
+output folder, extraction included, and ``make handoff_check_bad`` 2 minutes.
 
 The LEF read-back compares every signal pin's layer, rectangle and direction
 with the database's block terminals. It checks that every feed point of the
@@ -390,8 +391,9 @@ run 016. ``make handoff_check_bad`` runs all four.
 Open items and known weaknesses
 -------------------------------
 
-* The design is not signed off. On run 016's final layout every layout and
-  timing group of sign-off passes, setup, hold, slew, clock pin slew, port
+* The design is not signed off, and release 1.0 is not tagged yet, since its
+  release run has not ended. On run 016's final layout every layout and timing group of
+  sign-off passes, setup, hold, slew, clock pin slew, port
   skew, drc and lvs among them. These remain open: sign-off's ``rtl``
   comparison, which fails on a fault of the tool while ``equiv`` and
   ``gatesim`` stand in for it, and the mutant score. The synthesized design has

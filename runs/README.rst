@@ -5,7 +5,7 @@ Each flow run that decided something has a record here, with lines from the tool
 reports and a picture of the layout. Up to run 005, timing is the flow's own at
 ss_100C_1v60 with both corners loaded, WNS and TNS over all setup groups, hold at
 ff_n40C_1v95, and clocks are ideal before the tree is built. Runs 006 to 008,
-011 to 013, 015 and 016 give sign-off's figures on the routed layout, worst over
+011 to 013 and 015 to 017 give sign-off's figures on the routed layout, worst over
 both modes and all corners. DRC is the detailed router's count.
 
 ==============================  ===========  ================  ========  ========  ========  ========  =======  ==========
@@ -29,6 +29,7 @@ Run                             Cells        Stage reached     WNS ns    TNS ns 
 014_six_register_leaves         98,901       detailed route    +0.543    0.000     -0.061    0         0        7.035
 015_balance_on_global_routes    98,901       GDS, sign-off     +0.073    0.000     -0.041    0         0        7.035
 016_feed_relays_held_eco        98,901       GDS, sign-off     +0.200    0.000     +0.033    0         0        7.035
+017_release_1_0                 98,901       GDS, sign-off     +0.200    0.000     +0.033    0         0        7.035
 ==============================  ===========  ================  ========  ========  ========  ========  =======  ==========
 
 Cells are those of the synthesized netlist. The last column is the area of the
@@ -115,3 +116,8 @@ README. ``make final_checks`` on the sign-off extraction passes: the floorplan
 check, the clock report (insertion 3.310 ns at ss and 1.285 ns at ff, as in run
 016), the scan shift of all eight chains and the four-state simulation. Only
 ``lock`` and ``rebuilt`` of sign-off were run on this build.
+
+Run 017 is release 1.0: the rebuilt run 016 through ``make signoff`` with
+``--record`` (commits e7d0839 to 137b9a0, SIGNOFF OPEN, 28 groups pass, the
+figures of run 016 to the last digit) and a second whole run with
+``--release`` (``017_release_1_0.rst``).

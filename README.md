@@ -1,10 +1,13 @@
 # Updraft-BGS
 
-**The block is not signed off, and release 1.0 is not made.** On run 016's
-layout sign-off ends OPEN with every layout and timing group passing. Three
-items remain:
+**The block is not signed off, and release 1.0 is not made yet.** On run
+016's layout, rebuilt from a clean checkout, the whole sign-off run ends OPEN
+with every layout and timing group passing. The release run
+(`signoff run --release`) was stopped before it ended, and the release will be
+tagged once it has run. Three items remain:
 
-- Sign-off's `rtl` comparison, which fails on 929 of 7,353 registers because
+- Sign-off's `rtl` comparison, which fails on 929 of 7,353 registers (1,947 of
+  6,541 in another run on the same netlist) because
   it leaves registers that synthesis merged, and memory words that it
   widened, without a partner. This is a fault of the check, and `equiv` and
   the gate-level bench on the final netlist stand in and pass.
@@ -47,27 +50,29 @@ layout and timing group of sign-off passes: setup, hold, slew, clocks, drc,
 lvs, antenna, power and ir among them. The committed
 views in `views/` are run 016's.
 
-The last whole sign-off run (`--record`, `runs/signoff.csv`) is on commit
-014ea07 with run 016's final layout: SIGNOFF OPEN, 28 groups pass (gatesim 18
-of 18 items among them), and only `rtl` (a fault of the check, a `tool:` row)
-and `mutants` (25 of 30 against 26) are open. It took 1 hour 58 minutes at
-`-j 14`. An earlier whole run on commit 74cab30, the first version of the
-layout, failed `routing` and `lvs` on one short that the ECO route left; commit
-17ecdd3 fixed the route step. The design is 2.5 times its planned size.
-
-Run 016 was built again from a clean checkout of commit 32dddfc on a new
-machine (`make gds`, then `make -j 6 views`), and the build repeats it: the
-ECO's own timing is run 016's to the picosecond, and the LEF and Liberty
-abstracts are byte for byte the committed ones (sign-off's `rebuilt` passes).
-`make gds` took 5 hours 12 minutes from an empty build folder, so a release
-from a clean checkout (`make signoff SIGNOFF_ARGS="-j 14 --record --release"`,
-with its whole sign-off run of about 2 hours) takes about 7.5 hours. The
-release run has not been made on this build.
+The build for release 1.0 (run record *017 Runs for release 1.0* in `runs/`) was made from a clean
+checkout of commit 32dddfc on this machine, and `make gds` and `make views`
+repeat run 016 exactly: the ECO's own timing to the picosecond, and the LEF
+and Liberty abstracts byte for byte (sign-off's `rebuilt` passes). The record
+run, `make signoff SIGNOFF_ARGS="-j 14 --record"` on commits e7d0839 to
+137b9a0, ended SIGNOFF OPEN with 28 groups passing (gatesim 18 of 18 items
+among them) and only `rtl` (a fault of the check, a `tool:` row) and `mutants`
+(25 of 30 against 26) open, and `make final_checks` passed. Its figures in
+`runs/signoff.csv` are those of the whole run of run 016 on commit 014ea07 to
+the last digit. The release run (`signoff run --release`) was stopped
+before its gate-level bench on the final netlist ended. Up to then every
+layout and timing group passed under the release bars and `rtl` failed (an
+open item fails there), with a count of its own (1,947 of 6,541 registers)
+on the same netlist, so the check's count moves between runs.
+`make gds` took 5 hours 12 minutes from an empty build folder and the whole
+sign-off run 2 to 3.3 hours at `-j 14`, so a release from a clean checkout
+takes about 8.5 hours. The figures below are run 016's, as the record run
+gave them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Transform and demodulation per symbol | 20,160 clk_root cycles | 15,395 (acquisition PRS, largest) | bench `workload`, 014ea07 |
-| Viterbi rate | 4.0 clk_half cycles a bit | 2.016 at `ACS_UNITS` = 32 | bench `workload`, 014ea07 |
+| Transform and demodulation per symbol | 20,160 clk_root cycles | 15,395 (acquisition PRS, largest) | bench `workload`, 137b9a0 |
+| Viterbi rate | 4.0 clk_half cycles a bit | 2.016 at `ACS_UNITS` = 32 | bench `workload`, 137b9a0 |
 | Setup, routed, every mode and corner | 0 ns | +0.200 ns (functional, ss, `u_dem.u_sweep.magnitude_lane[22]`); +2.509 at tt, +3.253 at ff | run 016 |
 | Hold, routed, every mode and corner | 0 ns | +0.033 ns (ff, both modes); shift mode +0.116 at tt, +0.321 at ss | run 016 |
 | Insertion delay from clk_root | 3.5 ns | 3.310 ns at ss, 1.285 ns at ff | run 016 |
@@ -79,8 +84,8 @@ release run has not been made on this build.
 | Utilization of the L core | 45% at the start | 45.1% at floorplan, 49.0% after global routing (cell area 842,300 um2 final) | run 016 |
 | Cell count | about 38,000 (estimate) | 95,404 logic cells after synthesis, 115,660 placed after global routing | 676ae43, run 015 (the database of run 016) |
 | Outline | L, notch 40% x 35%; die at most 8,203,233 um2 | 2,860 x 2,860 um (8,179,600 um2), notch 1,144 x 1,001 um | run 012 |
-| Coverage | 90% lines and branches | 99.0% lines, 98.2% branches | 014ea07 |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 18 of 20 | 014ea07 |
+| Coverage | 90% lines and branches | 99.0% lines, 98.2% branches | 137b9a0 |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 18 of 20 | 137b9a0 |
 
 ### Freeze figures (commit 791cb2b)
 
@@ -117,7 +122,7 @@ Closed:
   netlists, SPEF, resolved SDC and the crossing list. The abstract is within
   0.142 ns of the routed block (margin 0.200) once the block's clock
   reconvergence credit, which a Liberty abstract cannot carry, is left out of
-  the comparison. Four bad cases were rejected on run 013's views. LEF and Liberty are committed
+  the comparison. Four bad cases were rejected on run 016's views as the release rebuilt them. LEF and Liberty are committed
   in `views/` and compared by every whole sign-off run.
 - A timing ECO stage on the routed database, with an acceptance stage that
   keeps the routed database when the ECO opens or deepens a miss. Its route
@@ -129,7 +134,7 @@ Closed:
 - The gate-level bench on the synthesized and the final netlist, every run
   from all four starts (runs 015 and 016, and run 012 with patience 32 since the final netlist
   simulates about 40 times slower than the synthesized one).
-- Sign-off groups that pass on run 016 (whole run on 014ea07): lock, rebuilt, design, size, structure, bench,
+- Sign-off groups that pass on run 016 (whole runs on 014ea07 and, for release 1.0, 137b9a0): lock, rebuilt, design, size, structure, bench,
   crossings, equiv, antenna, coverage, placement, parasitics, electrical,
   slack, corners, grid, lvs, exceptions, constrained, clocks, sdc, drc,
   routing, macros, power, ir, gatesim and goals.
@@ -145,7 +150,8 @@ Open, each in `signoff/pending` or below:
 - The Liberty abstract's `pclk` insertion is 0.11 ns short of the routed
   block's at ss, so APB port hold reads up to 0.142 ns optimistic through it
   (run 016).
-- Release 1.0 is not made, since sign-off is not passed.
+- Release 1.0 is not tagged, because its release run has not ended. It needs
+  more than 3 hours at `-j 10` on the cached build.
 - The clk_root skew at ss is 0.582 ns against 0.6, the least margin of any
   clock figure. The relays are chosen at ss only.
 - The APB side misses a one-cycle `rst_n` pulse when `pclk` runs much slower
@@ -184,13 +190,13 @@ the sign-off command, which judges the design and is configured in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI (`bash .ci/run` calls it): the model's self-check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the project's own checks with their bad cases. It took 40 minutes with mutants and without coverage at an earlier landing; coverage adds about 3 minutes and the ECO route guard's bad case (`make check_eco_bad`, on the ORFS design gcd) about 7 |
+| `make ci` | the test command of CI (`bash .ci/run` calls it): the model's self-check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the project's own checks with their bad cases. CI took 63 minutes (3,799 s) at the last landing |
 | `make flow` | synthesis, floorplan, power grid and placement into `build/flow` |
 | `make gds` | the back end after placement: scan, clock network and hold, global routing with repair and hold, detailed routing, the timing ECO on the routed database, fill, and the GDS |
 | `make eco` | the flow up to the timing ECO on the routed database (`flow/eco.mk`), which `make gds` also runs |
 | `make views` | sign-off's extraction of the routed layout (`signoff run --only parasitics`), then the hand-off views into `build/handoff` (`flow/views.mk`) |
 | `make publish_views` | the views, with the LEF and Liberty abstracts copied into `views/` for a commit |
-| `make signoff` | everything from a clean checkout to the GDS and the views, then `signoff run signoff/updraft_bgs.toml` and the own checks on the routed layout (`make final_checks`). The whole sign-off run of run 016 took 1 hour 58 minutes at `-j 14` (run 012: 3 hours 31 minutes at `-j 10`), most of it the gate-level bench on the final netlist |
+| `make signoff` | everything from a clean checkout to the GDS and the views, then `signoff run signoff/updraft_bgs.toml` and the own checks on the routed layout (`make final_checks`). The whole sign-off run of run 016 took 1 hour 58 minutes at `-j 14`, and that of the record run of release 1.0 3 hours 15 minutes (run 012: 3 hours 31 minutes at `-j 10`), most of it the gate-level bench on the final netlist |
 | `make check` | the project's own checks and their bad cases |
 | `python3 model/test_model.py` | the reference model's self-check |
 | `tests/unit/run_xfm.sh` (and the others) | one unit bench |
