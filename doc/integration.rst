@@ -9,7 +9,8 @@ runs on ``clk_root`` at 81.92 MHz with two divided clocks of its own. The
 layout that the flow builds is run 016: run 015's routed database with the
 ECO stage's clock feed relays and hold repair. The build for release 1.0 is this
 layout as the flow rebuilt it from a clean checkout, checked by a whole
-sign-off run (commit 137b9a0). Figures from earlier runs name their run. Runs
+sign-off run (commit 137b9a0) and by a release run (commit eb90f0c, tag
+``v1.0``). Figures from earlier runs name their run. Runs
 011 to 016 share the outline and pins, but runs 012 on have smaller clock
 leaves and placements of their own, so the figures of run 011 that depend on
 placement are a guide only. The SRAMs have a typical Liberty only, so every timing
@@ -391,8 +392,9 @@ run 016. ``make handoff_check_bad`` runs all four.
 Open items and known weaknesses
 -------------------------------
 
-* The design is not signed off, and release 1.0 is not tagged yet, since its
-  release run has not ended. On run 016's final layout every layout and timing group of
+* The design is not signed off. Release 1.0 (tag ``v1.0``) ended its release
+  run SIGNOFF FAIL on the two open groups below and passed the other 29. On run
+  016's final layout every layout and timing group of
   sign-off passes, setup, hold, slew, clock pin slew, port
   skew, drc and lvs among them. These remain open: sign-off's ``rtl``
   comparison, which fails on a fault of the tool while ``equiv`` and

@@ -1,15 +1,17 @@
 017 Runs for release 1.0
 ========================
 
-Release 1.0 is to be made from run 016's layout as the flow rebuilt it from a
-clean checkout (commit 32dddfc, run record *016 Feed relays and an ECO route
-that holds the rest*). The block is not signed off, and the release is not
-tagged yet, because the release run was stopped before it ended. Two whole
-sign-off runs were started on this build. The first, ``make signoff SIGNOFF_ARGS="-j 14 --record"``,
-found every stage of the flow up to date (inputs unchanged), wrote the views
-again and ran sign-off and the own checks on the final layout. The second is
-``signoff run signoff/updraft_bgs.toml --release`` at ``-j 10``, which
-applies the release bars. Sign-off's command cannot record and apply the
+Release 1.0 is made from run 016's layout as the flow rebuilt it from a clean
+checkout (commit 32dddfc, run record *016 Feed relays and an ECO route that
+holds the rest*). The block is not signed off: the release run ended SIGNOFF
+FAIL on ``rtl`` and ``mutants``, the two open groups, and passed every other
+group under the release bars. Three whole sign-off runs were made on this
+build. The first, ``make signoff SIGNOFF_ARGS="-j 14 --record"``, found every
+stage of the flow up to date (inputs unchanged), wrote the views again and ran
+sign-off and the own checks on the final layout. The second was
+``signoff run signoff/updraft_bgs.toml --release`` at ``-j 10``, which was
+stopped before it ended. The third is the same release run at ``-j 14`` on
+commit eb90f0c, which ended. Sign-off's command cannot record and apply the
 release bars in one run (``SIGNOFF ERROR: CI and releases compare figures with
 the record; write it in a run of your own``), so the record came first.
 
@@ -39,45 +41,49 @@ SRAM inputs and ``res_phase``, with 282 RTL and 211 netlist registers
 unpaired). The mutant draw gave the same five survivors (4, 11, 13, 22, 24)
 and 25 of 30.
 
-Release run
------------
+Release runs
+------------
 
-The release run, ``signoff run signoff/updraft_bgs.toml --release -j 10
+The first release run, ``signoff run signoff/updraft_bgs.toml --release -j 10
 --out build/signoff/release``, was started on commit 137b9a0 while the record
-run's gate-level bench was still running, and it was stopped after 2 hours 47 minutes,
-before its gate-level bench on the final netlist and its mutant draw had
-ended. The final netlist simulates slowly (the longest bench run, ``offsets``,
-took 143 to 149 minutes each in the record run), so this run needs more than 3
-hours at ``-j 10``. Up to the stop, every layout and timing group passed under
-the release bars (26 groups passed, some of them shown), and ``rtl`` failed,
-since an open item fails there::
+run's gate-level bench was still running, and it was stopped after 2 hours 47
+minutes, before its gate-level bench on the final netlist and its mutant draw
+had ended. Up to the stop, 26 groups passed under the release bars, every
+layout and timing group among them, and ``rtl`` failed, since an open item
+fails there. Its ``rtl`` count was 1,947 of 6,541 registers and 138 SRAM
+inputs, their clock pins among them, with 1,043 RTL and 929 netlist registers
+unpaired.
 
-    PASS  lock         2 of 2 items passed, 0 s
-    PASS  rebuilt      4 of 4 items passed, 0 s
-    PASS  design       14 of 14 items passed, 4 s
-    PASS  bench        14 of 14 items passed, 109 s
-    PASS  equiv        6 of 6 items passed, 236 s
-    PASS  electrical   19 of 19 items passed, 600 s
-    PASS  slack        42 of 42 items passed, 603 s
-    PASS  lvs          12 of 12 items passed, 2416 s
-    PASS  drc          3 of 3 items passed, 4267 s
-    PASS  clocks       19 of 19 items passed, 5112 s
-    PASS  routing      6 of 6 items passed, 5536 s
-    PASS  power        4 of 4 items passed, 7287 s
-    PASS  ir           2 of 2 items passed, 9221 s
-    FAIL  rtl          3 of 6 items passed, 9258 s
+The second release run, the same command at ``-j 14`` on commit eb90f0c
+(which changed only this record and the README against 137b9a0), ran alone on
+the machine and ended after 2 hours 50 minutes. The gate-level bench took
+10,174 s. Its verdict, with the groups that took longest::
 
-On the same final netlist and commit the ``rtl`` check gave a different count
-from the record run's: 1,947 of 6,541 registers and 138 SRAM inputs, their
-clock pins among them, with 1,043 RTL and 929 netlist registers unpaired,
-against 929 of 7,353, 70 and 282/211. Run 012 gave a count of the same size
-(1,962 of 6,541), which had been put down to its smaller clock leaves. Nothing in the layout or
-the netlist changed between the two runs, so the count moves between runs of
-the check itself. Why was not examined.
+    PASS  lvs          12 of 12 items passed, 2030 s
+    PASS  routing      6 of 6 items passed, 2807 s
+    PASS  clocks       19 of 19 items passed, 3032 s
+    PASS  drc          3 of 3 items passed, 3881 s
+    PASS  power        4 of 4 items passed, 4845 s
+    PASS  ir           2 of 2 items passed, 5496 s
+    FAIL  rtl          3 of 6 items passed, 6634 s
+    FAIL  mutants      1 of 2 items passed, 6927 s
+    PASS  gatesim      18 of 18 items passed, 10174 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL updraft_bgs (not signed off): 29 passed; failed: mutants, rtl; not applicable: frozen, levels, faults
 
-The release verdict is therefore not recorded, and the release is not
-tagged. With ``rtl`` and ``mutants`` open it is expected to end SIGNOFF FAIL, and the
-release then goes on from this layout with those items stated.
+``record`` passed 17 of 17: every main figure lies within 2% of the record
+run's in ``runs/signoff.csv``, and the headline figures are equal (setup +0.20011 ns, hold
++0.033306 ns, power 98.29 mW, die 8.1796e+06 um2). ``rtl`` gave 929 of 7,353
+registers and 70 SRAM inputs, with 282 RTL and 211 netlist registers
+unpaired, as in the record run. On the same final netlist the check has thus
+given 929, 1,947 and 929 registers in three runs, so its count moves between
+runs of the check itself. Why was not examined. The mutant draw gave the same
+five survivors (4, 11, 13, 22, 24) and 25 of 30 against 26.
+
+The release is tagged ``v1.0`` on the commit that records this run, with the
+verdict in the tag's message. It is not signed off: the tag marks the views
+and the layout that chip integration receives, with ``rtl`` and ``mutants``
+open as the README lists them.
 
 Figures against the targets
 ---------------------------
@@ -110,7 +116,7 @@ Views
 
 Every view comes from ``make views`` on this build, into ``build/handoff``.
 The LEF and the three Liberty abstracts are byte for byte the committed ones
-in ``views/``, and both whole runs compared them (``rebuilt``, 4 of 4).
+in ``views/``, and all three whole runs compared them (``rebuilt``, 4 of 4).
 ``make handoff_check_bad`` was run again on these views and every bad case
 was rejected (the ff abstract relabelled as ss with 319 failures, the LEF
 with ``gap_ack`` on met3 and without ``res_valid``, the LEF whose OVERLAP
@@ -135,8 +141,7 @@ View                                Origin
 What is open
 ------------
 
-The release bars failed ``rtl`` and are expected to fail ``mutants``, the two
-open groups, and the cell count stays above the specification's estimate. These and the known
+The release bars failed ``rtl`` and ``mutants``, the two open groups, and the cell count stays above the specification's estimate. These and the known
 weaknesses are listed in the README and the integration notes with their
 best figures and causes. The GDS, netlists and SPEF are not committed, so an
 integrator rebuilds them with ``make gds`` and ``make views`` (about 5.5

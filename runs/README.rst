@@ -119,5 +119,6 @@ check, the clock report (insertion 3.310 ns at ss and 1.285 ns at ff, as in run
 
 Run 017 is release 1.0: the rebuilt run 016 through ``make signoff`` with
 ``--record`` (commits e7d0839 to 137b9a0, SIGNOFF OPEN, 28 groups pass, the
-figures of run 016 to the last digit) and a second whole run with
-``--release`` (``017_release_1_0.rst``).
+figures of run 016 to the last digit) and a release run with ``--release``
+on eb90f0c (SIGNOFF FAIL on the open ``rtl`` and ``mutants``, 29 groups
+passing, ``017_release_1_0.rst``), tagged ``v1.0``.

@@ -1,13 +1,13 @@
 # Updraft-BGS
 
-**The block is not signed off, and release 1.0 is not made yet.** On run
-016's layout, rebuilt from a clean checkout, the whole sign-off run ends OPEN
-with every layout and timing group passing. The release run
-(`signoff run --release`) was stopped before it ended, and the release will be
-tagged once it has run. Three items remain:
+**The block is not signed off.** Release 1.0 (tag `v1.0`) is run 016's
+layout, rebuilt from a clean checkout. Its release run
+(`signoff run --release`, commit eb90f0c) ended SIGNOFF FAIL with 29 groups
+passing, every layout and timing group among them, and failed only on the two
+open groups, `rtl` and `mutants`. Three items remain:
 
 - Sign-off's `rtl` comparison, which fails on 929 of 7,353 registers (1,947 of
-  6,541 in another run on the same netlist) because
+  6,541 in one of three runs on the same netlist) because
   it leaves registers that synthesis merged, and memory words that it
   widened, without a partner. This is a fault of the check, and `equiv` and
   the gate-level bench on the final netlist stand in and pass.
@@ -59,11 +59,16 @@ run, `make signoff SIGNOFF_ARGS="-j 14 --record"` on commits e7d0839 to
 among them) and only `rtl` (a fault of the check, a `tool:` row) and `mutants`
 (25 of 30 against 26) open, and `make final_checks` passed. Its figures in
 `runs/signoff.csv` are those of the whole run of run 016 on commit 014ea07 to
-the last digit. The release run (`signoff run --release`) was stopped
-before its gate-level bench on the final netlist ended. Up to then every
+the last digit. A first release run (`signoff run --release`) was stopped
+before its gate-level bench on the final netlist ended; up to then every
 layout and timing group passed under the release bars and `rtl` failed (an
 open item fails there), with a count of its own (1,947 of 6,541 registers)
-on the same netlist, so the check's count moves between runs.
+on the same netlist, so the check's count moves between runs. The release
+run on commit eb90f0c ended after 2 hours 50 minutes at `-j 14`:
+SIGNOFF FAIL, 29 groups passing (gatesim 18 of 18 and record 17 of 17, the
+figures equal to the record's), `rtl` (929 of 7,353 registers again) and
+`mutants` (25 of 30) failing. Release 1.0 is tagged `v1.0` on the commit that
+records it, and it is not signed off.
 `make gds` took 5 hours 12 minutes from an empty build folder and the whole
 sign-off run 2 to 3.3 hours at `-j 14`, so a release from a clean checkout
 takes about 8.5 hours. The figures below are run 016's, as the record run
@@ -134,7 +139,7 @@ Closed:
 - The gate-level bench on the synthesized and the final netlist, every run
   from all four starts (runs 015 and 016, and run 012 with patience 32 since the final netlist
   simulates about 40 times slower than the synthesized one).
-- Sign-off groups that pass on run 016 (whole runs on 014ea07 and, for release 1.0, 137b9a0): lock, rebuilt, design, size, structure, bench,
+- Sign-off groups that pass on run 016 (whole runs on 014ea07 and, for release 1.0, 137b9a0 and the release run on eb90f0c): lock, rebuilt, design, size, structure, bench,
   crossings, equiv, antenna, coverage, placement, parasitics, electrical,
   slack, corners, grid, lvs, exceptions, constrained, clocks, sdc, drc,
   routing, macros, power, ir, gatesim and goals.
@@ -150,8 +155,8 @@ Open, each in `signoff/pending` or below:
 - The Liberty abstract's `pclk` insertion is 0.11 ns short of the routed
   block's at ss, so APB port hold reads up to 0.142 ns optimistic through it
   (run 016).
-- Release 1.0 is not tagged, because its release run has not ended. It needs
-  more than 3 hours at `-j 10` on the cached build.
+- Release 1.0 is tagged with its release run ending SIGNOFF FAIL on `rtl`
+  and `mutants`, the two items above (run record *017 Runs for release 1.0*).
 - The clk_root skew at ss is 0.582 ns against 0.6, the least margin of any
   clock figure. The relays are chosen at ss only.
 - The APB side misses a one-cycle `rst_n` pulse when `pclk` runs much slower
@@ -190,7 +195,7 @@ the sign-off command, which judges the design and is configured in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI (`bash .ci/run` calls it): the model's self-check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the project's own checks with their bad cases. CI took 63 minutes (3,799 s) at the last landing |
+| `make ci` | the test command of CI (`bash .ci/run` calls it): the model's self-check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the project's own checks with their bad cases. CI took 55 minutes (3,315 s) at the last landing |
 | `make flow` | synthesis, floorplan, power grid and placement into `build/flow` |
 | `make gds` | the back end after placement: scan, clock network and hold, global routing with repair and hold, detailed routing, the timing ECO on the routed database, fill, and the GDS |
 | `make eco` | the flow up to the timing ECO on the routed database (`flow/eco.mk`), which `make gds` also runs |
