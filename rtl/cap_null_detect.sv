@@ -3,13 +3,15 @@
 // average (time constant 2048 samples). The signal is quiet while the short
 // average is below 1/8 of the long one, and the long average is frozen then.
 // A quiet stretch of 2048 to 3071 samples is a null, and the sample that ends
-// it is flagged.
+// it is flagged. Only samples compared while capture listens for a null count:
+// the quiet run is cleared at every quarter-rate edge at which listen is low.
 
 module cap_null_detect (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [17:0] power,
   input  logic        power_valid,
+  input  logic        listen,
   output logic        null_end,
   output logic        sample_toggle
 );
@@ -59,12 +61,13 @@ module cap_null_detect (
           quiet <= below;
           if (!below) quiet_run <= '0;
           else if (quiet_run != '1) quiet_run <= quiet_run + 12'd1;
-          // run length 2048 to 3071
-          null_end      <= quiet & ~below & (quiet_run[11:10] == 2'b10);
+          // run length 2048 to 3071, counted while listening
+          null_end      <= listen & quiet & ~below & (quiet_run[11:10] == 2'b10);
           sample_toggle <= ~sample_toggle;
         end
         default: ;
       endcase
+      if (!listen) quiet_run <= '0;
     end
 
 endmodule

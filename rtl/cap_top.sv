@@ -63,6 +63,7 @@ module cap_top (
   logic signed [15:0] front_re, front_im;
   logic        [17:0] front_power;
   logic               front_valid, front_null_end, front_toggle;
+  logic               listen;
 
   cap_front u_front (
     .clk          (clk_qtr_g),
@@ -83,6 +84,7 @@ module cap_top (
     .rst_n         (rst_qtr_n),
     .power         (front_power),
     .power_valid   (front_valid),
+    .listen        (listen),
     .null_end      (front_null_end),
     .sample_toggle (front_toggle)
   );
@@ -99,6 +101,7 @@ module cap_top (
     .front_im       (front_im),
     .front_null_end (front_null_end),
     .front_toggle   (front_toggle),
+    .listen         (listen),
     .cap_mode       (cap_mode),
     .cap_arm        (cap_arm),
     .cap_disarm     (cap_disarm),

@@ -1,8 +1,9 @@
 // Symbol windowing and buffer writer on the root clock. Once capture is armed,
-// the flagged end of a null starts a frame, and a position counter then runs
-// through its symbols. The useful samples of each requested symbol are written
-// into the symbol buffer in natural order. In acquisition the PRS guard is also
-// stored in prev_bank0 and read back against useful samples 1544 to 2047.
+// it listens for a null, and the flagged end of a null starts a frame. A
+// position counter then runs through its symbols. The useful samples of each
+// requested symbol are written into the symbol buffer in natural order. In
+// acquisition the PRS guard is also stored in prev_bank0 and read back against
+// useful samples 1544 to 2047.
 
 module cap_window (
   input  logic               clk,
@@ -14,6 +15,7 @@ module cap_window (
   input  logic signed [15:0] front_im,
   input  logic               front_null_end,
   input  logic               front_toggle,
+  output logic               listen,
 
   // control
   input  logic        [1:0]  cap_mode,
@@ -120,9 +122,28 @@ module cap_window (
   assign correlate   = !decode && symbol == 3'd1 && position >= 13'(CORR_FIRST);
 
   // a sample that the frame logic acts on
-  logic take;
+  logic take, null_take;
 
   assign take = sample_valid & phase_locked & ~cap_arm & ~cap_disarm;
+
+  // Listening for a null. listen is low for four root cycles from cap_arm or
+  // cap_disarm, so that at least one quarter-rate edge sees it low and clears the
+  // null detector's quiet run, and then follows the SEARCH state. A null flag that
+  // arrives while listen is low comes from samples of before the arming and is
+  // ignored.
+  logic [1:0] listen_wait;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      listen_wait <= 2'd0;
+      listen      <= 1'b0;
+    end else begin
+      if (cap_arm || cap_disarm) listen_wait <= 2'd3;
+      else if (listen_wait != 2'd0) listen_wait <= listen_wait - 2'd1;
+      listen <= state == SEARCH && listen_wait == 2'd0 && !cap_arm && !cap_disarm;
+    end
+
+  assign null_take = take && state == SEARCH && sample_null && listen;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -142,7 +163,7 @@ module cap_window (
     end else if (sample_valid) begin
       case (state)
         SEARCH:
-          if (sample_null) begin
+          if (sample_null && listen) begin
             state    <= FRAME;
             position <= start_position;
             symbol   <= 3'd1;
@@ -162,12 +183,13 @@ module cap_window (
 
   // first guard row actually stored
   always_ff @(posedge clk)
-    if (take && state == SEARCH && sample_null)
+    if (null_take)
       guard_first <= start_position > 0 ? 9'(start_position) : 9'd0;
 
   // Buffer writes. Ownership is checked in the cycle the request goes out, so
   // a write is never issued to a buffer that capture does not own. A write
-  // that is dropped ends the symbol with cap_overrun and no sym_done.
+  // that is dropped while capture is armed ends the symbol with cap_overrun
+  // and no sym_done.
   logic       write_pending, write_last, issued;
   logic [2:0] write_symbol;
 
@@ -243,8 +265,9 @@ module cap_window (
       sym_done    <= 1'b0;
       sym_index   <= 3'd1;
     end else begin
-      null_found  <= take && state == SEARCH && sample_null;
-      cap_overrun <= write_pending && !buf_owned;
+      null_found  <= null_take;
+      // A write that the chain drops by taking the buffer back at cap_disarm is no overrun
+      cap_overrun <= write_pending && !buf_owned && !cap_disarm;
       done_delay  <= issued && write_last;
       sym_done    <= done_delay;
       if (issued && write_last) sym_index <= write_symbol;

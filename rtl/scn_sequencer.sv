@@ -94,6 +94,7 @@ module scn_sequencer
   logic [5:0]  candidate;
   logic [5:0]  searched;
   logic        exhausted;
+  logic        sweep_dirty;
   logic        op_started;
   logic [9:0]  prescale;
   logic [19:0] timer;
@@ -228,6 +229,7 @@ module scn_sequencer
       candidate       <= 6'd0;
       searched        <= 6'd0;
       exhausted       <= 1'b0;
+      sweep_dirty     <= 1'b0;
       op_started      <= 1'b0;
       settle          <= 4'd0;
       gap_retune      <= 1'b0;
@@ -258,7 +260,13 @@ module scn_sequencer
       visit_ended     <= 1'b0;
       visit_abandoned <= 1'b0;
 
+      // A sweep of the table that finds no entry enabled stops the scanner until the next
+      // configuration write. A write accepted from the sweep's first read on may have
+      // enabled an entry that the sweep has already passed, so a sweep with such a write
+      // does not stop the scanner, and the next sweep reads the table again.
       if (config_changed)  exhausted <= 1'b0;
+      if (config_changed)  sweep_dirty <= 1'b1;
+      else if (state == S_SEARCH && table_accept && searched == 6'd0) sweep_dirty <= 1'b0;
       if (table_accept)    op_started <= 1'b1;
       if (table_done)      op_started <= 1'b0;
       if (settle != 4'd0)  settle <= settle - 4'd1;
@@ -315,7 +323,7 @@ module scn_sequencer
                 candidate <= candidate + 6'd1;
                 searched  <= searched + 6'd1;
                 if (searched == 6'd63) begin
-                  exhausted <= 1'b1;
+                  exhausted <= !(sweep_dirty || config_changed);
                   searched  <= 6'd0;
                   state     <= S_IDLE;
                 end else if (!visit_allowed) begin
