@@ -25,7 +25,7 @@ check_clock_report:
 	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=ss_100C_1v60 openroad -no_init -exit scripts/clock_report.tcl
 	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=ff_n40C_1v95 openroad -no_init -exit scripts/clock_report.tcl
 
-# A small placed block whose clk_half gate drives six extra buffers
+# Small placed blocks, one whose clk_half gate drives six extra buffers and one whose SRAM clock passes six
 check_clock_report_bad:
 	@rm -rf $(CHECKS_BUILD)/clock_report_bad && mkdir -p $(CHECKS_BUILD)/clock_report_bad
 	@CLOCK_DB=$(CHECKS_BUILD)/clock_report_bad/clock_skewed.odb openroad -no_init -exit tests/cases/clock_report_bad/place.tcl \
@@ -37,6 +37,17 @@ check_clock_report_bad:
 	@grep -q "^FAIL 2 crossings differ by more than 0.500 ns" $(CHECKS_BUILD)/clock_report_bad/check.log || { \
 	    tail -n 20 $(CHECKS_BUILD)/clock_report_bad/check.log; echo "clock_report failed the bad case for another reason"; exit 1; }
 	@echo "clock_report rejected the bad case for both crossings"
+	@CLOCK_CASE=clock_sram_late CLOCK_DB=$(CHECKS_BUILD)/clock_report_bad/clock_sram_late.odb \
+	    openroad -no_init -exit tests/cases/clock_report_bad/place.tcl \
+	    > $(CHECKS_BUILD)/clock_report_bad/place_sram.log 2>&1 || { tail -n 20 $(CHECKS_BUILD)/clock_report_bad/place_sram.log; exit 1; }
+	@if CLOCK_DB=$(CHECKS_BUILD)/clock_report_bad/clock_sram_late.odb CLOCK_SDC=tests/cases/clock_report_bad/clock_skewed.sdc \
+	    CLOCK_OUT=$(CHECKS_BUILD)/clock_report_bad/sram openroad -no_init -exit scripts/clock_report.tcl \
+	    > $(CHECKS_BUILD)/clock_report_bad/check_sram.log 2>&1; then \
+	    echo "clock_report accepted the late SRAM clock"; exit 1; fi
+	@grep -q "^FAIL skew [0-9.]* ns in clk_root" $(CHECKS_BUILD)/clock_report_bad/check_sram.log && \
+	    ! grep "^FAIL" $(CHECKS_BUILD)/clock_report_bad/check_sram.log | grep -qv "^FAIL skew [0-9.]* ns in clk_root" || { \
+	    tail -n 20 $(CHECKS_BUILD)/clock_report_bad/check_sram.log; echo "clock_report failed the late SRAM clock for another reason"; exit 1; }
+	@echo "clock_report rejected the late SRAM clock for the clk_root skew"
 
 check_scan_shift:
 	scripts/scan_shift.sh $(CHECK_NETLIST)

@@ -38,7 +38,8 @@ set domains {clk_root clk_half clk_qtr}
 set domain_of [dict create]
 set arrival [dict create]
 set clock_pins [dict create]
-set members [dict create clk_root {} clk_half {} clk_qtr {} sram {}]
+set members [dict create clk_root {} clk_half {} clk_qtr {}]
+set sram_pins [dict create clk_root {} clk_half {} clk_qtr {}]
 foreach pin [all_registers -clock_pins] {
     set name [get_full_name $pin]
     set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
@@ -51,8 +52,10 @@ foreach pin [all_registers -clock_pins] {
     dict set domain_of $name $clocks
     dict set arrival $name [get_property $pin arrival_max_rise]
     dict lappend clock_pins [get_full_name $instance] $name
-    set group [expr {[string match sky130_sram_* [get_property $instance ref_name]] ? "sram" : $clocks}]
-    dict lappend members $group $name
+    dict lappend members $clocks $name
+    if {[string match sky130_sram_* [get_property $instance ref_name]]} {
+        dict lappend sram_pins $clocks $name
+    }
 }
 
 # Insertion and skew
@@ -74,26 +77,31 @@ proc spread {names} {
     list [lindex $times 0] [lindex $times end]
 }
 
+# Each domain counts its SRAM clock pins too. The line of a domain's SRAM pins alone is for information.
 puts "\nClock arrival at $corner (ns)"
-puts [format "%-10s %7s %8s %8s %8s" group pins min max skew]
-foreach group {clk_root clk_half clk_qtr sram} {
-    set names [dict get $members $group]
+puts [format "%-16s %7s %8s %8s %8s" domain pins min max skew]
+foreach domain $domains {
+    set names [dict get $members $domain]
     if {![llength $names]} {
-        puts "FAIL no clock pins in $group"
+        puts "FAIL no clock pins in $domain"
         incr failures
         continue
     }
     lassign [spread $names] early late
     set skew [expr {$late - $early}]
-    puts [format "%-10s %7d %8.3f %8.3f %8.3f" $group [llength $names] $early $late $skew]
+    puts [format "%-16s %7d %8.3f %8.3f %8.3f" $domain [llength $names] $early $late $skew]
     if {$late > $max_insertion} {
-        puts [format "FAIL insertion %.3f ns in %s, limit %.3f ns" $late $group $max_insertion]
+        puts [format "FAIL insertion %.3f ns in %s, limit %.3f ns" $late $domain $max_insertion]
         incr failures
     }
-    # The SRAM pins have their own gate and are held to the insertion limit only
-    if {$group ne "sram" && $skew > $max_skew} {
-        puts [format "FAIL skew %.3f ns in %s, limit %.3f ns" $skew $group $max_skew]
+    if {$skew > $max_skew} {
+        puts [format "FAIL skew %.3f ns in %s, limit %.3f ns" $skew $domain $max_skew]
         incr failures
+    }
+    set macro_pins [dict get $sram_pins $domain]
+    if {[llength $macro_pins]} {
+        lassign [spread $macro_pins] early late
+        puts [format "%-16s %7d %8.3f %8.3f %8.3f" "  SRAM pins" [llength $macro_pins] $early $late [expr {$late - $early}]]
     }
 }
 if {[llength $pins_by_arrival]} {
