@@ -31,6 +31,7 @@ module scn_sequencer
   input  logic        table_enable,
   input  logic [15:0] table_freq,
   input  logic        freq_hit,
+  input  logic        freq_written,
   output logic [5:0]  table_entry,
 
   // FIB ring
@@ -261,11 +262,13 @@ module scn_sequencer
       visit_abandoned <= 1'b0;
 
       // A sweep of the table that finds no entry enabled stops the scanner until the next
-      // configuration write. A write accepted from the sweep's first read on may have
+      // configuration write. A FREQ word written from the sweep's first read on may have
       // enabled an entry that the sweep has already passed, so a sweep with such a write
-      // does not stop the scanner, and the next sweep reads the table again.
-      if (config_changed)  exhausted <= 1'b0;
-      if (config_changed)  sweep_dirty <= 1'b1;
+      // does not stop the scanner, and the next sweep reads the table again. The table
+      // marks the write itself (freq_written), because config_changed comes a cycle or
+      // more before it and the sweep's first read can slip in between.
+      if (config_changed || freq_written) exhausted <= 1'b0;
+      if (config_changed || freq_written) sweep_dirty <= 1'b1;
       else if (state == S_SEARCH && table_accept && searched == 6'd0) sweep_dirty <= 1'b0;
       if (table_accept)    op_started <= 1'b1;
       if (table_done)      op_started <= 1'b0;
@@ -323,7 +326,7 @@ module scn_sequencer
                 candidate <= candidate + 6'd1;
                 searched  <= searched + 6'd1;
                 if (searched == 6'd63) begin
-                  exhausted <= !(sweep_dirty || config_changed);
+                  exhausted <= !(sweep_dirty || config_changed || freq_written);
                   searched  <= 6'd0;
                   state     <= S_IDLE;
                 end else if (!visit_allowed) begin

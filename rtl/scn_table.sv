@@ -26,6 +26,7 @@ module scn_table
   output logic        host_done,
   output logic [31:0] host_rdata,
   output logic        freq_hit,
+  output logic        freq_written,
 
   // Sequencer
   input  table_op_t   seq_op,
@@ -72,6 +73,7 @@ module scn_table
       host_done     <= 1'b0;
       host_rdata    <= '0;
       freq_hit      <= 1'b0;
+      freq_written  <= 1'b0;
       seq_accept    <= 1'b0;
       seq_done      <= 1'b0;
       seq_enable    <= 1'b0;
@@ -87,6 +89,7 @@ module scn_table
       p0_mask      <= 4'hf;
       host_done    <= 1'b0;
       freq_hit     <= 1'b0;
+      freq_written <= 1'b0;
       seq_accept   <= 1'b0;
       seq_done     <= 1'b0;
       if (host_start) host_pending <= 1'b1;
@@ -113,8 +116,9 @@ module scn_table
               read_wait <= 2'd2;
               state     <= T_READ_WAIT;
             end else if (host_addr[1:0] == 2'd0) begin
-              freq_hit <= host_addr[7:2] == seq_entry;
-              state    <= T_HOST_FREQ;
+              freq_hit     <= host_addr[7:2] == seq_entry;
+              freq_written <= 1'b1;
+              state        <= T_HOST_FREQ;
             end else begin
               host_done <= 1'b1;
             end

@@ -151,6 +151,7 @@ module scn_top (
   logic        table_enable;
   logic [15:0] table_freq;
   logic        freq_hit;
+  logic        freq_written;
 
   scn_table u_table (
     .clk          (clk),
@@ -169,6 +170,7 @@ module scn_top (
     .host_done    (host_done),
     .host_rdata   (host_rdata),
     .freq_hit     (freq_hit),
+    .freq_written (freq_written),
     .seq_op       (table_op),
     .seq_entry    (table_entry),
     .seq_result   (table_result),
@@ -207,6 +209,7 @@ module scn_top (
     .table_enable    (table_enable),
     .table_freq      (table_freq),
     .freq_hit        (freq_hit),
+    .freq_written    (freq_written),
     .table_entry     (table_entry),
     .ring_held       (held),
     .kept_fibs       (kept_fibs),
