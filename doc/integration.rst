@@ -85,7 +85,9 @@ the divided clocks skip every edge from E2 to E4, so a divided period can
 grow but never shrink. ``res_phase`` is high in each ``clk_root`` cycle that
 ends with a ``clk_half`` rising edge and is never high before an edge that is
 then skipped. The tuner DFE must send a ``dfe_sync`` after every release of
-``rst_n``, and the SoC samples ``res_data``, ``res_valid`` and drives
+``rst_n``, at the fourth ``clk_root`` edge after ``rst_n`` rises or later. A
+sync at an earlier edge can fall while the root domain is still in reset, and
+is ignored. The SoC samples ``res_data`` and ``res_valid`` and drives
 ``res_ready`` on the ``clk_root`` edges that ``res_phase`` announces.
 
 Insertion delay
@@ -182,10 +184,10 @@ the root domain leaves reset first and starts the phase counter, then the half
 and quarter domains follow two of their own cycles later. The block then
 clears its ensemble table, which takes 256 ``clk_root`` cycles, and waits for a
 ``dfe_sync`` before it takes samples. While the core is in reset every APB
-transfer completes at once with ``pslverr``. After ``presetn`` is released the
-front end drains the old handshake, holding ``pready`` low for at most 4
-``clk_root`` and 3 ``pclk`` cycles after the core side is idle. In ``test_mode``
-every synchronized reset is held released. The reset inputs are bounded by
+transfer completes after one wait state with ``pslverr``. After ``presetn`` is
+released the front end drains the old handshake, holding ``pready`` low for at
+most 4 ``clk_root`` and 3 ``pclk`` cycles after the core side is idle. In
+``test_mode`` every synchronized reset is held released. The reset inputs are bounded by
 ``set_max_delay 10.0`` from the port and have no hold check.
 
 Power

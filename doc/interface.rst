@@ -34,7 +34,9 @@ outside world learns those edges as follows.
   before an edge that is then skipped.
 
 After ``rst_n`` is released, the phase counter runs from an arbitrary phase.
-The tuner DFE must send a ``dfe_sync`` after every release of ``rst_n``.
+The tuner DFE must send a ``dfe_sync`` after every release of ``rst_n``, at
+the fourth ``clk_root`` edge after ``rst_n`` rises or later. A sync at an
+earlier edge can fall while the root domain is still in reset, and is ignored.
 Capture ignores samples until a ``dfe_sync`` has set the phase and one full
 ``clk_qtr`` period has passed, and again from any ``dfe_sync`` that changes the
 phase until one full ``clk_qtr`` period after the new phase starts.
@@ -109,19 +111,25 @@ request.
 2. The demodulator tunes, and raises ``gap_ack`` once the samples come from
    ``gap_freq``. It may raise ``gap_ack`` only while ``gap_retune`` is high, and
    only for the request that it saw rise.
-3. The block keeps ``gap_retune`` high for the whole visit and lowers it when the
-   visit ends, completes or is abandoned.
+3. The block keeps ``gap_retune`` high until the visit reaches its finish step
+   or is abandoned.
 4. The demodulator lowers ``gap_ack`` after ``gap_retune`` falls. If
    ``gap_retune`` falls before ``gap_ack`` rose, the request is cancelled and
    ``gap_ack`` must stay low until a new request rises.
 
 The block raises no new request until ``gap_ack`` has been low for at least
-four ``clk_root`` cycles with ``gap_retune`` low. A visit is abandoned when
-``gap_window`` falls, when the scanner is disabled, or when the host writes the
-frequency word of the entry under visit. An abandoned visit writes no result
-and streams no record. Its entry gets the interrupted flag, and it keeps its
-previous result, except after a host write of its frequency word, which clears
-the result.
+four ``clk_root`` cycles with ``gap_retune`` low.
+
+A visit begins when its entry is chosen (``STATUS`` step 1), a cycle before
+``gap_retune`` rises. From then on it is abandoned when ``gap_window`` falls,
+when the scanner is disabled, or when the host writes the ``FREQ`` word of its
+entry. The finish step (``STATUS`` step 4) begins as ``gap_retune`` falls. In
+it, only a ``FREQ`` write of the entry that lands before the ``RESULT`` write
+abandons the visit. A ``gap_window`` fall or a ``SCAN_ENABLE`` clear does not.
+Each abandon counts in ``PERF_EVENTS`` and sets the interrupted flag of the
+entry. An abandoned visit writes no other result and streams no record, so the
+entry keeps its previous result, except after a ``FREQ`` write, which leaves
+``RESULT`` at 0x0000_1000 (status NONE, interrupted).
 
 A visit
 -------
@@ -129,8 +137,8 @@ A visit
 A visit to one entry takes two frames. From ``gap_ack`` the block listens for a
 null. In the first frame it measures the carrier and timing offsets from the
 phase reference symbol, and in the next frame it demodulates and decodes the
-FIC. It then writes the entry's result and quality words, increments its visit
-count and streams one record.
+FIC. A completed visit then writes its table words, ``RESULT`` with the
+interrupted flag 0, before its record is offered to the stream.
 
 The acquire and decode steps (``STATUS`` steps 2 and 3) each get the whole
 ``TIMEOUT``, counted from the start of the step, that is from ``gap_ack`` and
@@ -148,19 +156,24 @@ Status      Name         Meaning
 1           OK           ensemble found, ``EID`` valid, also when the time-out cut the decode
                          after a FIB with FIG 0/0 had passed its CRC
 2           NO_SIGNAL    no null found in the step before its time-out (``TIMEOUT``)
-3           NO_DAB       a null was found but the phase reference peak stayed below ``PEAK_RATIO``
+3           NO_DAB       a null was found but the phase reference peak stayed below ``PEAK_RATIO``,
+                         or the step timed out before the peak was judged
 4           NO_FIB       decoded, or cut by the time-out while decoding, but no FIB passed its
                          CRC or none held FIG 0/0
 ==========  ===========  ================================================================
 
 Entries are visited in ascending order from the entry after the last one
-visited, skipping entries whose enable bit is 0, and wrapping from 63 to 0.
-With no enabled entry the block stays idle.
+visited or abandoned, skipping entries whose enable bit is 0, and wrapping from
+63 to 0. After a reset the search starts at entry 0. The search reads each
+entry's enable bit when it reaches the entry, once a visit may start, so an
+entry enabled after the search passed it waits for the next round. With no
+enabled entry the block stays idle.
 
 A visit starts only when the FIB ring has room for the twelve FIBs of a frame
 and fewer than two finished records are waiting for the stream. While the
 result stream is stalled and either is not the case, the scanner waits, and
-``STATUS.RING_WAIT`` shows it.
+``STATUS.RING_WAIT`` shows it. A record stops counting as waiting once its
+first two words have been taken.
 
 Result stream
 -------------
@@ -201,13 +214,16 @@ Address   Name              Access  Fields
 0x000     ``ID``            RO      0x4247_5301
 0x004     ``CTRL``          RW      [0] ``SCAN_ENABLE``, reset 0
 0x008     ``STATUS``        RO      [0] ``BUSY`` (visit in progress), [1] ``TABLE_CLEAR``
-                                    (the table is being cleared), [2] ``RING_WAIT``,
-                                    [13:8] entry of the current or last visit, [19:16]
-                                    visit step (0 idle, 1 request, 2 acquire, 3 decode,
-                                    4 finish)
+                                    (the table is being cleared), [2] ``RING_WAIT`` (set
+                                    while the scanner is enabled and idle and the ring
+                                    rule keeps a visit from starting, whatever
+                                    ``gap_window`` is), [13:8] entry of the current or
+                                    last visit, [19:16] visit step (0 idle, 1 request,
+                                    2 acquire, 3 decode, 4 finish)
 0x00C     ``TIMEOUT``       RW      [19:0] time-out of each acquire and decode step, in units
                                     of 1,024 ``clk_root`` cycles, reset 8,480 (106.0 ms: one
-                                    frame and 10 ms)
+                                    frame and 10 ms); a write applies from the next step
+                                    that starts
 0x010     ``PEAK_RATIO``    RW      [7:0] "no DAB" threshold, reset 32 (see the plan)
 0x014     ``RING``          RO      [4:0] write slot, [12:8] read slot, [21:16] FIBs held
 0x018     ``PERF_SYMBOL``   RW      [15:0] largest transform and demodulation time of any
@@ -218,7 +234,8 @@ Address   Name              Access  Fields
 0x024     ``PERF_STARVE``   RO      ``clk_half`` cycles in which the decoder waited for soft
                                     bits in the middle of a symbol
 0x028     ``PERF_EVENTS``   RO      [7:0] visits ended, [15:8] visits abandoned, [23:16] FIBs
-                                    dropped for lack of room, [31:24] symbols missed (overrun)
+                                    dropped for lack of room, [31:24] symbols missed
+                                    (overrun), each field wraps
 0x400     ``TABLE``         RW      ensemble table, 256 words (0x400 to 0x7FC)
 0x800     ``FIB``           RO      FIB ring, 256 words (0x800 to 0xBFC), byte 4w + b in bits
                                     [8b+7:8b] of word w
@@ -236,17 +253,20 @@ Word   Name          Fields
 1      ``RESULT``    [31:16] ensemble ID, [12] interrupted, [11:8] FIBs with good CRC in the
                      last visit (n of its record), [2:0] status
 2      ``QUALITY``   [31:16] measured carrier offset, signed, in 1/256 carrier (3.906 Hz),
-                     [15:0] link quality (phase error measure, see the plan), 0 when the
-                     visit decoded no FIC (NO_SIGNAL, NO_DAB) and when the time-out came
-                     before the third FIC symbol was demodulated
+                     positive when the carriers lie above their nominal frequency and 0
+                     when the acquire step ended by its time-out. [15:0] link quality
+                     (phase error measure, see the plan), 0xFFFF when the sum of
+                     abs(Re) + abs(Im) is 0, and 0 when the visit decoded no FIC
+                     (NO_SIGNAL, NO_DAB) or the time-out came before the third FIC
+                     symbol was demodulated
 3      ``VISITS``    [15:0] visits ended with a result, wrapping
 =====  ============  ==========================================================================
 
-The host writes ``FREQ`` words and may write the others. A write of a ``FREQ``
-word clears the entry's ``RESULT`` word to 0 in the same access, and abandons
-the visit of that entry if it is in progress. The sequencer writes ``RESULT``,
-``QUALITY`` and ``VISITS`` when a visit ends and sets the interrupted flag when one
-is abandoned.
+Every bit of a table word is stored. The host writes ``FREQ`` words and may
+write the others. A write of a ``FREQ`` word clears the entry's ``RESULT`` word
+to 0 in the same access, and can abandon a visit to that entry (see Gap
+handshake). When a visit ends, the sequencer writes ``RESULT`` and ``QUALITY``
+whole and only bits [15:0] of ``VISITS``.
 
 The table is a RAM that ``rst_n`` cannot clear. After every release of
 ``rst_n`` the block clears all 256 words, which takes 256 ``clk_root``
@@ -275,10 +295,10 @@ Resets
 domains. It is asserted asynchronously and released by a synchronizer in each
 domain, the root domain first. While the core is in reset, ``gap_retune`` and
 ``res_valid`` are low, ``res_phase`` is low, samples are ignored and every APB
-transfer completes at once with ``pslverr``. After release the visit
-sequencer is idle with ``CTRL`` at 0, the table is cleared as above, the FIB
-ring and its records are empty, and a ``dfe_sync`` is needed before samples are
-taken. An APB transfer in the first cycle after release either completes with
+transfer completes after one wait state with ``pslverr``. After release the
+visit sequencer is idle with ``CTRL`` at 0, the table is cleared as above, the
+FIB ring and its records are empty, and a ``dfe_sync`` is needed before samples
+are taken. An APB transfer in the first cycle after release either completes with
 ``pslverr`` (synchronizer still running) or waits for the table clear. It never
 returns stale data.
 
