@@ -105,7 +105,10 @@
       "+test=noise",
       "+test=apb",
       "+test=timeout",
-      "+test=fixed_point"
+      "+test=fixed_point",
+      "+test=null_listen",
+      "+test=abort_overrun",
+      "+test=late_enable"
     ]
   },
   "spec": "doc/plan.rst",

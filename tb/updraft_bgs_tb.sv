@@ -395,8 +395,28 @@ module updraft_bgs_tb;
   longint      retune_rise_cycle = 0;
   longint      retune_fall_cycle = 0;
   int          quiet_edges = 0;
+  int          tune_spread = 0;
+  bit          noise_codes = '0;
+  logic [15:0] barred_code = '0;
+  bit          barred_on = '0;
+  int          barred_requests = 0;
+
+  // Last sample put on dfe_i and dfe_q, taken by the block at the next clk_qtr edge
+  longint      samples_loaded = 0;
+  longint      sync_samples = 0;
+  longint      sample_load_edge = 0;
+  int          sample_load_index = -1;
 
   assign gap_ack = tuner_ack | late_ack;
+
+  logic [31:0] random_state = 32'h2545_F491;
+
+  function automatic int random_below(int range);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return int'(random_state % 32'(range));
+  endfunction
 
   // Result stream
   localparam int READY_ALWAYS = 0, READY_RANDOM = 1, READY_LOW = 2;
@@ -449,9 +469,24 @@ module updraft_bgs_tb;
       source_case = index;
       null_start = sample_length[index] - 2 * int'(expected_word(index, 4));
       source_index = (null_start - LEAD_IN + sample_length[index]) % sample_length[index];
+    end else if (noise_codes && case_loaded[NOISE_ONLY]) begin
+      source_case = NOISE_ONLY;
     end else begin
       source_case = -1;
     end
+  endtask
+
+  // File index of the sample that lies a number of samples (2.048 Msps) into the null
+  function automatic int null_sample(int index, int into_null);
+    int position;
+    position = sample_length[index] - 2 * int'(expected_word(index, 4)) + 2 * into_null;
+    return ((position % sample_length[index]) + sample_length[index]) % sample_length[index];
+  endfunction
+
+  // The tuner plays a case with no request, from lead samples before its null
+  task automatic play_case(int index, int lead);
+    source_case = index;
+    source_index = (null_sample(index, 0) - lead + sample_length[index]) % sample_length[index];
   endtask
 
   always @(posedge clk_root) begin
@@ -527,6 +562,7 @@ module updraft_bgs_tb;
       if (history_valid && s_gap_retune === 1'b1 && p_gap_retune !== 1'b1) begin
         retune_rises++;
         retune_rise_cycle = cycle;
+        if (barred_on && s_gap_freq === barred_code) barred_requests++;
         if (!watch(M_REQUEST_GAP, quiet_edges >= 4))
           monitor_fail(M_REQUEST_GAP, $sformatf("%0d quiet cycles", quiet_edges));
         if (!watch(M_REQUEST_WINDOW, p_window === 1'b1 || pp_window === 1'b1))
@@ -567,6 +603,7 @@ module updraft_bgs_tb;
       qtr_mod = int'((cycle + 1) % 4);
       phase_changed = !phase_known || qtr_mod != old_qtr_mod;
       sync_edge = cycle;
+      sync_samples = samples_loaded;
       phase_known = s_rst_n === 1'b1;
     end
     if (qtr_edge) begin
@@ -575,6 +612,9 @@ module updraft_bgs_tb;
       if (sample_wait <= 0) begin
         sample_wait = 5;
         next_valid = 1'b1;
+        samples_loaded++;
+        sample_load_edge = cycle;
+        sample_load_index = source_case >= 0 ? source_index : -1;
         if (source_case >= 0) begin
           {next_i, next_q} = sample_memory[source_case * SAMPLE_SPACE + source_index][23:0];
           source_index = source_index + 1 >= sample_length[source_case] ? 0 : source_index + 1;
@@ -591,7 +631,7 @@ module updraft_bgs_tb;
           tuner_freq = s_gap_freq;
           if (request_count < 256) request_log[request_count] = s_gap_freq;
           request_count++;
-          tuner_count = tune_delay;
+          tuner_count = tune_delay + (tune_spread > 0 ? random_below(tune_spread) : 0);
           tuner_state = TUNER_TUNING;
         end
       TUNER_TUNING:
@@ -2039,6 +2079,361 @@ module updraft_bgs_tb;
                    $sformatf("short visit %0d", record - records));
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Port faults: listening, overrun count and late enables
+
+  task automatic wait_sample(int index);
+    while (!(sample_load_edge == cycle && sample_load_index == index)) @(tick);
+  endtask
+
+  task automatic wait_sample_load();
+    @(tick);
+    while (sample_load_edge != cycle) @(tick);
+  endtask
+
+  // The block first sees the new gap_window at the given clk_root edge
+  task automatic window_seen(logic value, longint seen_at);
+    while (cycle < seen_at - 1) @(tick);
+    #1 gap_window = value;
+  endtask
+
+  task automatic wait_ack(int count, string what);
+    arm(2000, what);
+    while (tuner_acks < count) @(change);
+    disarm();
+  endtask
+
+  // The window closes two edges after gap_retune falls, before the block may ask again
+  task automatic close_at_visit_end(longint limit, string what);
+    int falls;
+    falls = retune_falls;
+    arm(limit, what);
+    while (retune_falls <= falls) @(change);
+    disarm();
+    set_window(1'b0);
+  endtask
+
+  // Reset released at the same point of the sample grid every time, and dfe_sync too
+  task automatic restart_core();
+    bit clear_seen;
+    int errors_seen;
+    wait_sample_load();
+    #4.3 rst_n = 1'b0;
+    cycles(40);
+    #2.1 rst_n = 1'b1;
+    wait_core_running("restart");
+    wait_sample_load();
+    send_dfe_sync(0);
+    wait_table_clear(clear_seen, errors_seen);
+  endtask
+
+  localparam int LISTEN_TIMEOUT = 150;
+
+  task automatic check_time_out(longint ack_cycle, int units, string label);
+    longint span;
+    span = retune_fall_cycle - ack_cycle;
+    check(span >= longint'(1024 * (units - 1)) && span <= longint'(1024 * (units + 1)),
+          $sformatf("%s: visit ends %0d cycles after gap_ack, at the time-out of %0d", label, span, 1024 * units));
+  endtask
+
+  // Before each visit the tuner plays the ensemble of the main path, and the window
+  // opens late in its null. Counted from before gap_ack, those quiet samples would
+  // already make a null.
+  task automatic run_null_listen();
+    logic [31:0] result, symbol;
+    longint ack_cycle;
+    int requests, records, acks, falls;
+    require_case(WORKLOAD);
+    require_case(NOISE_ONLY);
+    require_case(OFFSET_NEG455);
+    if (!case_loaded[WORKLOAD] || !case_loaded[NOISE_ONLY] || !case_loaded[OFFSET_NEG455]) return;
+    start_up(1);
+    tune_delay = 1;
+    write_register(ADDR_TIMEOUT, 32'(LISTEN_TIMEOUT));
+    program_entry(4, NOISE_ONLY);
+    write_register(ADDR_CTRL, 32'h1);
+
+    // Noise after 2,300 quiet samples
+    play_case(WORKLOAD, LEAD_IN);
+    wait_sample(null_sample(WORKLOAD, 2300));
+    set_window(1'b1);
+    wait_ack(1, "gap_ack in the old null");
+    ack_cycle = cycle;
+    check(request_log[0] == case_code(NOISE_ONLY) && ack_cycle - retune_rise_cycle <= 4,
+          $sformatf("request for code %h 2,300 samples into the null, gap_ack after %0d cycles",
+                    request_log[0], ack_cycle - retune_rise_cycle));
+    close_at_visit_end(longint'(1024 * LISTEN_TIMEOUT) + 20000, "the end of the noise visit");
+    wait_records(1, 2000, "the noise record");
+    check_record(0, 4, NOISE_ONLY, "noise after the old null");
+    check_time_out(ack_cycle, LISTEN_TIMEOUT, "noise after the old null");
+    check_table(0, 4, NOISE_ONLY, 1, "noise after the old null");
+    check_events(1, 0, "noise after the old null");
+
+    // A DAB visit abandoned 2,400 samples into its null, then noise
+    write_register(table_address(4, WORD_FREQ), 32'(case_code(NOISE_ONLY)));
+    program_entry(5, WORKLOAD);
+    program_entry(6, NOISE_ONLY);
+    requests = request_count;
+    records = record_count;
+    set_window(1'b1);
+    wait_ack(2, "gap_ack of the DAB visit");
+    check(request_log[requests] == case_code(WORKLOAD),
+          $sformatf("entry 5 visited first (code %h)", request_log[requests]));
+    wait_sample(null_sample(WORKLOAD, 2400));
+    falls = retune_falls;
+    set_window(1'b0);
+    cycles(19);
+    set_window(1'b1);
+    arm(200, "gap_retune to fall at the abandon");
+    while (retune_falls <= falls) @(change);
+    disarm();
+    wait_ack(3, "gap_ack of the visit after the abandon");
+    ack_cycle = cycle;
+    check(request_log[requests + 1] == case_code(NOISE_ONLY),
+          $sformatf("entry 6 follows the abandoned visit (code %h)", request_log[requests + 1]));
+    close_at_visit_end(longint'(1024 * LISTEN_TIMEOUT) + 20000, "the end of the visit after the abandon");
+    wait_records(records + 1, 2000, "the record after the abandon");
+    check_record(records, 6, NOISE_ONLY, "noise after an abandoned null");
+    check_time_out(ack_cycle, LISTEN_TIMEOUT, "noise after an abandoned null");
+    check_table(records, 6, NOISE_ONLY, 1, "noise after an abandoned null");
+    read_register(table_address(5, WORD_RESULT), result);
+    check(result == INTERRUPTED, $sformatf("abandoned entry 5: RESULT %h", result));
+    check_events(2, 1, "noise after an abandoned null");
+
+    // A clean ensemble after 2,200 quiet samples. Its OK record would come two frames
+    // after gap_ack, so the run stops at the decode step.
+    write_register(table_address(5, WORD_FREQ), 32'(case_code(WORKLOAD)));
+    write_register(table_address(6, WORD_FREQ), 32'(case_code(NOISE_ONLY)));
+    write_register(ADDR_TIMEOUT, 32'(TIMEOUT_RESET));
+    write_register(ADDR_PERF_SYMBOL, 32'h0);
+    program_entry(7, OFFSET_NEG455);
+    requests = request_count;
+    records = record_count;
+    play_case(WORKLOAD, LEAD_IN);
+    wait_sample(null_sample(WORKLOAD, 2200));
+    set_window(1'b1);
+    wait_ack(4, "gap_ack of the clean ensemble");
+    acks = tuner_acks;
+    check(request_log[requests] == case_code(OFFSET_NEG455),
+          $sformatf("entry 7 visited (code %h)", request_log[requests]));
+    wait_step(STEP_DECODE, 400_000, "clean ensemble after the old null");
+    check(record_count == records && tuner_acks == acks,
+          $sformatf("clean ensemble: decode step of the first visit, %0d records and %0d visits on the way",
+                    record_count - records, tuner_acks - acks));
+    if (record_count > records) $display("note  record %0d header %h", records, record_store[records][0]);
+    read_register(ADDR_PERF_SYMBOL, symbol);
+    check(symbol[15:0] >= ACQUISITION_PASSES && symbol[15:0] <= GUARD_CYCLES,
+          $sformatf("clean ensemble: acquisition PRS took %0d cycles", symbol[15:0]));
+    falls = retune_falls;
+    set_window(1'b0);
+    arm(200, "gap_retune to fall");
+    while (retune_falls <= falls) @(change);
+    disarm();
+    check_events(2, 2, "clean ensemble, abandoned in its decode step");
+  endtask
+
+  // A visit abandoned while capture writes the PRS, with gap_window seen low 15, 16, 35
+  // or 36 cycles after the clk_qtr edge that takes a PRS sample. The decimator keeps
+  // every other sample, so two of them follow a kept sample. Each trial starts from a
+  // core reset at the same point of the sample grid, so all four meet the same
+  // decimator phase. +abort_sweep tries every offset from 0 to 39 instead.
+  localparam int PRS_ABORT_SAMPLE = 2656 + 504 + 200;
+  localparam int ABORT_LOW_CYCLES = 20;
+
+  task automatic abort_trial(int offset, bit follow);
+    logic [31:0] result, symbol;
+    longint taken;
+    int falls;
+    string label;
+    label = $sformatf("window low %0d cycles after a PRS sample", offset);
+    set_window(1'b0);
+    restart_core();
+    program_entry(1, WORKLOAD);
+    write_register(ADDR_CTRL, 32'h1);
+    check(samples_loaded < sync_samples + 200, $sformatf("%s: programmed before sample 200 after dfe_sync", label));
+    while (samples_loaded < sync_samples + 200) @(tick);
+    set_window(1'b1);
+    wait_ack(tuner_acks + 1, "gap_ack of the trial");
+    wait_sample(null_sample(WORKLOAD, PRS_ABORT_SAMPLE));
+    taken = sample_load_edge + 4;
+    falls = retune_falls;
+    window_seen(1'b0, taken + offset);
+    window_seen(1'b1, taken + offset + ABORT_LOW_CYCLES);
+    arm(200, "gap_retune to fall at the abandon");
+    while (retune_falls <= falls) @(change);
+    disarm();
+    wait_ack(tuner_acks + 1, "gap_ack after the abandon");
+    check_events(0, 1, label);
+    read_register(table_address(1, WORD_RESULT), result);
+    check(result == INTERRUPTED, $sformatf("%s: RESULT %h", label, result));
+    if (!follow) return;
+
+    // The next visit acquires, and still nothing was overrun
+    wait_step(STEP_DECODE, 400_000, "visit after the abandon");
+    read_register(ADDR_PERF_SYMBOL, symbol);
+    check(symbol[15:0] >= ACQUISITION_PASSES && symbol[15:0] <= GUARD_CYCLES,
+          $sformatf("visit after the abandon: acquisition PRS took %0d cycles", symbol[15:0]));
+    check_events(0, 1, "visit after the abandon, decode step");
+  endtask
+
+  task automatic run_abort_overrun();
+    int offsets [$];
+    require_case(WORKLOAD);
+    if (!case_loaded[WORKLOAD]) return;
+    if ($test$plusargs("abort_sweep")) begin
+      for (int offset = 0; offset < 40; offset++) offsets.push_back(offset);
+      watchdog_limit = 10_000_000;
+    end else begin
+      offsets = '{15, 16, 35, 36};
+    end
+    start_up(1);
+    foreach (offsets[trial]) abort_trial(offsets[trial], trial == offsets.size() - 1);
+  endtask
+
+  localparam int REQUEST_LIMIT = 5000;
+
+  function automatic logic [15:0] entry_code(int entry);
+    return 16'h2000 + 16'(entry);
+  endfunction
+
+  // The second write starts delay cycles after the first completes, or at once for 0.
+  // Requests for the barred entry count from the first write's completion.
+  task automatic write_two(logic [11:0] first_address, logic [31:0] first_value, logic [11:0] second_address,
+                           logic [31:0] second_value, int delay, int barred);
+    if (delay == 0) begin
+      @(posedge pclk);
+      apb_burst = 1;
+    end
+    write_register(first_address, first_value);
+    if (barred >= 0) begin
+      barred_code = entry_code(barred);
+      barred_on = 1;
+    end
+    cycles(delay);
+    write_register(second_address, second_value);
+    if (delay == 0) apb_idle();
+  endtask
+
+  task automatic wait_request(int entry, int limit, output bit seen);
+    longint start;
+    seen = 0;
+    start = cycle;
+    while (!seen && cycle - start < limit) begin
+      @(tick);
+      seen = s_gap_retune === 1'b1 && s_gap_freq === entry_code(entry);
+    end
+  endtask
+
+  // A miss is noted, and a CTRL write then restarts the search for the next trial
+  task automatic expect_request(int entry, int delay, string what, inout int misses);
+    logic [31:0] status, control;
+    bit seen;
+    wait_request(entry, REQUEST_LIMIT, seen);
+    if (seen) return;
+    misses++;
+    read_register(ADDR_STATUS, status);
+    read_register(ADDR_CTRL, control);
+    $display("note  %s with a %0d-cycle gap: no request for entry %0d in %0d cycles (STATUS %h, CTRL %h, %s %b)",
+             what, delay, entry, REQUEST_LIMIT, status, control, "gap_window", gap_window);
+    write_register(ADDR_CTRL, 32'h1);
+    wait_request(entry, REQUEST_LIMIT, seen);
+    if (!seen) $display("note  still no request for entry %0d after a CTRL write", entry);
+  endtask
+
+  // Entries switched in two host writes, 0 to 200 cycles apart
+  task automatic run_late_enable();
+    int delays_any [14];
+    int delays_visit [14];
+    int delays_scan [16];
+    logic [31:0] result, count;
+    int entry, next, misses_any, misses_visit, misses_scan, rises, barred;
+    bit seen;
+    delays_any = '{0, 2, 5, 9, 14, 20, 28, 40, 55, 75, 100, 130, 165, 200};
+    delays_visit = '{0, 1, 2, 3, 5, 7, 10, 14, 19, 25, 32, 40, 50, 60};
+    delays_scan = '{0, 1, 3, 6, 10, 15, 21, 28, 36, 45, 60, 80, 105, 135, 170, 200};
+    require_case(NOISE_ONLY);
+    if (!case_loaded[NOISE_ONLY]) return;
+    noise_codes = 1;
+    tune_delay = 1;
+    tune_spread = 40;
+    start_up(1);
+    write_register(ADDR_TIMEOUT, 32'h1);
+    write_register(table_address(0, WORD_FREQ), ENABLE | 32'(entry_code(0)));
+    start_scanning();
+    wait_request(0, REQUEST_LIMIT, seen);
+    check(seen, "entry 0 visited");
+
+    // Short visits are many, so only the records of the current trial are kept
+    entry = 0;
+    misses_any = 0;
+    misses_visit = 0;
+    for (int trial = 0; trial < 28; trial++) begin
+      record_count = 0;
+      next = entry + 1 + trial % 3;
+      if (trial % 2 == 0) begin
+        cycles(random_below(1300));
+        write_two(table_address(entry, WORD_FREQ), 32'(entry_code(entry)), table_address(next, WORD_FREQ),
+                  ENABLE | 32'(entry_code(next)), delays_any[trial / 2], entry);
+        expect_request(next, delays_any[trial / 2], $sformatf("entry %0d disabled, then %0d enabled", entry, next),
+                       misses_any);
+      end else begin
+        rises = retune_rises;
+        arm(REQUEST_LIMIT, "a visit to the entry");
+        while (retune_rises == rises) @(change);
+        disarm();
+        cycles(random_below(900));
+        if (gap_retune !== 1'b1) fail($sformatf("entry %0d no longer under visit before its disable", entry));
+        write_two(table_address(entry, WORD_FREQ), 32'(entry_code(entry)), table_address(next, WORD_FREQ),
+                  ENABLE | 32'(entry_code(next)), delays_visit[trial / 2], entry);
+        expect_request(next, delays_visit[trial / 2],
+                       $sformatf("entry %0d disabled under visit, then %0d enabled", entry, next), misses_visit);
+      end
+      entry = next;
+    end
+    check(misses_any == 0,
+          $sformatf("an entry enabled 0 to 200 cycles after the last one was disabled is visited (%0d of 14 missed)",
+                    misses_any));
+    check(misses_visit == 0,
+          $sformatf("an entry enabled 0 to 60 cycles after the entry under visit was disabled is visited (%0d of 14 missed)",
+                    misses_visit));
+    barred = barred_requests;
+    check(barred == 0, $sformatf("no request for an entry after its disable (%0d)", barred));
+
+    // SCAN_ENABLE set with no entry enabled, after a core reset in every second trial
+    misses_scan = 0;
+    for (int trial = 0; trial < 16; trial++) begin
+      record_count = 0;
+      next = (entry + 23) % 64;
+      if (trial % 2 == 0) begin
+        restart_core();
+      end else begin
+        write_register(ADDR_CTRL, 32'h0);
+        write_register(table_address(entry, WORD_FREQ), 32'(entry_code(entry)));
+      end
+      barred_code = entry_code(entry);
+      barred_on = 1;
+      write_register(ADDR_TIMEOUT, 32'h1);
+      cycles(random_below(300));
+      write_two(ADDR_CTRL, 32'h1, table_address(next, WORD_FREQ), ENABLE | 32'(entry_code(next)),
+                delays_scan[trial], -1);
+      expect_request(next, delays_scan[trial],
+                     $sformatf("SCAN_ENABLE set with no entry enabled, then entry %0d enabled", next), misses_scan);
+      entry = next;
+    end
+    check(misses_scan == 0,
+          $sformatf("an entry enabled 0 to 200 cycles after SCAN_ENABLE is visited (%0d of 16 missed)", misses_scan));
+    check(barred_requests == barred, $sformatf("no request for the entry disabled before SCAN_ENABLE (%0d)",
+                                               barred_requests - barred));
+
+    // The last entry's visits end at the time-out as usual
+    wait_records(1, 20000, "a record of the last entry");
+    check_header(0, record_length[0], entry, STATUS_NO_SIGNAL, 0, 16'h0, entry_code(entry), "last entry");
+    read_register(table_address(entry, WORD_RESULT), result);
+    read_register(table_address(entry, WORD_VISITS), count);
+    check(result == 32'(STATUS_NO_SIGNAL) && count[15:0] >= 1,
+          $sformatf("last entry %0d: RESULT %h, VISITS %0d", entry, result, count[15:0]));
+  endtask
+
   // Defined fields of the four table words
   function automatic logic [31:0] field_mask(int word);
     case (word)
@@ -2081,6 +2476,9 @@ module updraft_bgs_tb;
       "apb":         needed = 10'b0000010001;
       "timeout":     needed = 10'b0000000011;
       "fixed_point": needed = 10'b1110000000;
+      "null_listen": needed = 10'b0000010011;
+      "abort_overrun": needed = 10'b0000000001;
+      "late_enable": needed = 10'b0000010000;
       default:       needed = 10'b0000000000;
     endcase
     for (int index = 0; index < CASES; index++) if (needed[index]) load_case(index);
@@ -2094,6 +2492,9 @@ module updraft_bgs_tb;
       "apb":          watchdog_limit = 300_000;
       "timeout":      watchdog_limit = 2_900_000;
       "fixed_point":  watchdog_limit = 4_800_000;
+      "null_listen":  watchdog_limit = 1_400_000;
+      "abort_overrun": watchdog_limit = 1_400_000;
+      "late_enable":  watchdog_limit = 400_000;
       default:        watchdog_limit = 1000;
     endcase
     #1 $display("run %s, clk_root %.8f ns", test_name, period_ns);
@@ -2107,6 +2508,9 @@ module updraft_bgs_tb;
       "apb":          run_apb();
       "timeout":      run_timeout();
       "fixed_point":  run_fixed_point();
+      "null_listen":  run_null_listen();
+      "abort_overrun": run_abort_overrun();
+      "late_enable":  run_late_enable();
       default:        fail({"unknown test ", test_name});
     endcase
     stop_requested = 1;
