@@ -341,11 +341,23 @@ module updraft_bgs_tb;
   end
 
   // pclk drifts against clk_root
+  localparam real PCLK_PERIOD = 20.0;
+
   initial begin
     pclk = 1'b0;
     #3.3;
-    forever #10 pclk = ~pclk;
+    forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
   end
+
+  // Edge times, to place a transfer against clk_root
+  realtime root_rise = 0, root_period = 0, pclk_rise = 0;
+
+  always @(posedge clk_root) begin
+    root_period = $realtime - root_rise;
+    root_rise = $realtime;
+  end
+
+  always @(posedge pclk) pclk_rise = $realtime;
 
   // ---------------------------------------------------------------------------
   // clk_root edge: sampling, models and continuous checks
@@ -2340,13 +2352,56 @@ module updraft_bgs_tb;
     if (!seen) $display("note  still no request for entry %0d after a CTRL write", entry);
   endtask
 
-  // Entries switched in two host writes, 0 to 200 cycles apart
+  // The first sweep after a core reset starts at entry 0. A trial enables that entry with a
+  // write that starts offset cycles after the edge at which the block first sees gap_window
+  // high, or before it for a negative offset, and gives the cycles from that edge to the
+  // request, or -1 with none.
+  localparam int RISE_SPAN = 40;
+
+  task automatic rise_trial(int offset, output longint delay);
+    realtime start, launch;
+    real ahead, fraction;
+    longint rise;
+    bit seen;
+    set_window(1'b0);
+    restart_core();
+    write_register(ADDR_CTRL, 32'h1);
+
+    // The write's pclk edge is placed in the middle of a clk_root cycle. Every trial then
+    // meets the bridge's synchronizers at the same phase, so the offsets step the write's
+    // arrival by exactly one cycle and none is skipped.
+    @(tick);
+    start = $realtime;
+    launch = pclk_rise;
+    forever begin
+      launch += PCLK_PERIOD;
+      ahead = (launch - start) / root_period;
+      fraction = ahead - $floor(ahead);
+      if (ahead >= real'((offset > 0 ? offset : 0) + 2) && fraction >= 0.3 && fraction < 0.7) break;
+    end
+    rise = cycle + longint'($floor(ahead)) - longint'(offset);
+
+    fork
+      window_seen(1'b1, rise);
+      begin
+        #(launch - PCLK_PERIOD / 2.0 - $realtime);
+        write_register(table_address(0, WORD_FREQ), ENABLE | 32'(entry_code(0)));
+      end
+    join
+    wait_request(0, REQUEST_LIMIT, seen);
+    delay = seen ? cycle - rise : -1;
+  endtask
+
+  // Entries switched in two host writes, 0 to 200 cycles apart, and entry 0 enabled around
+  // the gap_window rise that starts the first sweep after a core reset
   task automatic run_late_enable();
     int delays_any [14];
     int delays_visit [14];
     int delays_scan [16];
     logic [31:0] result, count;
-    int entry, next, misses_any, misses_visit, misses_scan, rises, barred;
+    int entry, next, misses_any, misses_visit, misses_scan, misses_rise, rises, barred;
+    longint delay, early_delay;
+    string missed;
     bit seen;
     delays_any = '{0, 2, 5, 9, 14, 20, 28, 40, 55, 75, 100, 130, 165, 200};
     delays_visit = '{0, 1, 2, 3, 5, 7, 10, 14, 19, 25, 32, 40, 50, 60};
@@ -2432,6 +2487,33 @@ module updraft_bgs_tb;
     read_register(table_address(entry, WORD_VISITS), count);
     check(result == 32'(STATUS_NO_SIGNAL) && count[15:0] >= 1,
           $sformatf("last entry %0d: RESULT %h, VISITS %0d", entry, result, count[15:0]));
+
+    // Entry 0 enabled around the gap_window rise that starts the first sweep
+    barred_on = 0;
+    misses_rise = 0;
+    missed = "";
+    early_delay = -1;
+    for (int offset = -RISE_SPAN; offset <= RISE_SPAN; offset++) begin
+      rise_trial(offset, delay);
+      if (offset == -RISE_SPAN) early_delay = delay;
+      if (delay < 0) begin
+        misses_rise++;
+        missed = misses_rise == 1 ? $sformatf(", offsets %0d", offset) : $sformatf("%s, %0d", missed, offset);
+        read_register(ADDR_STATUS, result);
+        $display("note  write %0d cycles from the gap_window rise: no request for entry 0 in %0d cycles (STATUS %h)",
+                 offset, REQUEST_LIMIT, result);
+      end
+    end
+
+    // Entry 0 is read again only 64 reads after the sweep's first read. A request this soon
+    // therefore means that the earliest write landed before that read, and the latest write
+    // starts after the request.
+    check(early_delay >= 0 && early_delay < RISE_SPAN,
+          $sformatf("write %0d cycles ahead of the gap_window rise: request %0d cycles after the rise",
+                    RISE_SPAN, early_delay));
+    check(misses_rise == 0,
+          $sformatf("entry 0 enabled by a write from %0d to %0d cycles around the gap_window rise is visited (%0d of %0d missed%s)",
+                    -RISE_SPAN, RISE_SPAN, misses_rise, 2 * RISE_SPAN + 1, missed));
   endtask
 
   // Defined fields of the four table words
