@@ -388,3 +388,35 @@ assumption dropped were made by hand on copies of the miter and are not part
 of the target. The cut blocks of ``fic_top`` enter proof 13 only as free
 inputs. The sign-off tool was not run again, so the draw still counts 25 of
 30.
+
+Sixth round, after the port faults
+----------------------------------
+
+The RTL of commit 1831f3d mends three faults seen at the ports (run record
+*018 Three port faults mended, and a new layout*), and the bench has three
+more runs (``null_listen``, ``abort_overrun`` and ``late_enable``, twelve in
+all). ``signoff run signoff/updraft_bgs.toml --only
+lock,design,bench,coverage,mutants,size -j 5`` on commit 7f528fa drew again
+from the changed RTL and took 1,405 s for the mutants:
+
+==========================  ===============  ===============
+Draw                        all modules      control logic
+==========================  ===============  ===============
+caught                      26               18
+survived                    4 (4, 11, 22,    2 (94, 101)
+                            24)
+proved equivalent by the    2 (1, 13)        3
+check, and redrawn
+set aside by rule           0                1 (91)
+==========================  ===============  ===============
+
+The general draw reaches the bar of 26 of 30 for the first time. Mutant 13,
+the short flush without ``run``, is now proved equivalent by the check itself,
+and mutant 1 inverts a read bit of a port that nothing reads. The two new
+runs catch mutants of their own (2 and 10 by ``null_listen``, 26 by
+``late_enable``). The four survivors are those of the earlier rounds, for the
+reasons given above. Control survivors 94 (``symbol_active`` stuck at 0) and
+101 (``half_starve`` stuck at 0) act only through the term of a decoder that
+waits for soft bits inside a symbol, which is never true at ``ACS_UNITS`` = 32,
+as with survivors 94 and 100 of the earlier draws. The pending row of the
+mutant check is removed, since nothing fails under it.
