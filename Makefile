@@ -13,7 +13,7 @@ ci:
 
 # The project's own checks and their bad cases
 check: check_floorplan check_floorplan_bad check_four_state check_four_state_bad \
-       check_clock_report_bad check_scan_shift_bad check_eco_bad
+       check_clock_report_bad check_scan_shift_bad check_eco_bad check_rtl_equiv check_rtl_equiv_bad
 
 # Hand-off views of the routed block (flow/views.mk), on sign-off's own extraction of the layout
 EXTRACT_OUT := build/signoff/extract

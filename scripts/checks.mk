@@ -4,7 +4,8 @@ CLOCK_DB ?= $(RESULTS)/4_cts.odb
 CLOCK_SPEF ?=
 CHECK_NETLIST ?=
 
-.PHONY: check_four_state check_four_state_bad check_clock_report check_clock_report_bad check_scan_shift check_scan_shift_bad
+.PHONY: check_four_state check_four_state_bad check_clock_report check_clock_report_bad check_scan_shift check_scan_shift_bad \
+        check_rtl_equiv check_rtl_equiv_bad
 
 check_four_state:
 	scripts/four_state.sh
@@ -88,3 +89,28 @@ formal_mutants:
 	    else echo "FAIL $$sby_file $$task: $$result where $$expected is required (log in $$out.log)"; status=1; fi; \
 	done; \
 	exit $$status
+
+# RTL against the synthesized netlist, per module of the hierarchical netlist and then against the flat one
+RTL_EQUIV_NETLIST ?= $(FLOW_BUILD)/orfs/results/sky130hd/updraft_bgs/base/1_2_yosys.v
+RTL_EQUIV_FLAT ?= $(NETLIST)
+RTL_EQUIV_JOBS ?= 3
+RTL_EQUIV_BAD_MODULE := fic_perf_counter$$updraft_bgs.u_fic.u_perf.u_bits
+
+check_rtl_equiv:
+	ACS_UNITS=$(ACS_UNITS) scripts/rtl_equiv.py --netlist $(RTL_EQUIV_NETLIST) --flat $(RTL_EQUIV_FLAT) --jobs $(RTL_EQUIV_JOBS) \
+	    --out $(CHECKS_BUILD)/rtl_equiv
+
+# The intact counter must pass, and the same netlist with one nand2 of it turned into a nor2 must fail
+check_rtl_equiv_bad:
+	@rm -rf $(CHECKS_BUILD)/rtl_equiv_bad && mkdir -p $(CHECKS_BUILD)/rtl_equiv_bad
+	@ACS_UNITS=$(ACS_UNITS) scripts/rtl_equiv.py --netlist $(RTL_EQUIV_NETLIST) --module '$(RTL_EQUIV_BAD_MODULE)' \
+	    --out $(CHECKS_BUILD)/rtl_equiv_bad/intact > $(CHECKS_BUILD)/rtl_equiv_bad/intact.log 2>&1 || { \
+	    cat $(CHECKS_BUILD)/rtl_equiv_bad/intact.log; echo "rtl_equiv rejected the intact counter"; exit 1; }
+	@sed -f tests/cases/rtl_equiv_bad/perf_counter_nor.sed $(RTL_EQUIV_NETLIST) > $(CHECKS_BUILD)/rtl_equiv_bad/1_2_yosys.v
+	@! cmp -s $(RTL_EQUIV_NETLIST) $(CHECKS_BUILD)/rtl_equiv_bad/1_2_yosys.v
+	@if ACS_UNITS=$(ACS_UNITS) scripts/rtl_equiv.py --netlist $(CHECKS_BUILD)/rtl_equiv_bad/1_2_yosys.v --module '$(RTL_EQUIV_BAD_MODULE)' \
+	    --out $(CHECKS_BUILD)/rtl_equiv_bad/changed > $(CHECKS_BUILD)/rtl_equiv_bad/check.log 2>&1; then \
+	    echo "rtl_equiv accepted the bad case"; exit 1; fi
+	@grep -qF 'FAIL $(RTL_EQUIV_BAD_MODULE): not equivalent' $(CHECKS_BUILD)/rtl_equiv_bad/check.log || { \
+	    cat $(CHECKS_BUILD)/rtl_equiv_bad/check.log; echo "rtl_equiv failed the bad case for another reason"; exit 1; }
+	@echo "rtl_equiv passed the intact counter and rejected the one with a nor2 for a nand2"
