@@ -95,12 +95,14 @@ RTL_EQUIV_NETLIST ?= $(FLOW_BUILD)/orfs/results/sky130hd/updraft_bgs/base/1_2_yo
 RTL_EQUIV_FLAT ?= $(NETLIST)
 RTL_EQUIV_JOBS ?= 3
 RTL_EQUIV_BAD_MODULE := fic_perf_counter$$updraft_bgs.u_fic.u_perf.u_bits
+RTL_EQUIV_USE_MODULE := dem_sweep$$updraft_bgs.u_dem.u_sweep
 
 check_rtl_equiv:
 	ACS_UNITS=$(ACS_UNITS) scripts/rtl_equiv.py --netlist $(RTL_EQUIV_NETLIST) --flat $(RTL_EQUIV_FLAT) --jobs $(RTL_EQUIV_JOBS) \
 	    --out $(CHECKS_BUILD)/rtl_equiv
 
-# The intact counter must pass, and the same netlist with one nand2 of it turned into a nor2 must fail
+# The intact counter must pass, and the same netlist with one nand2 of it turned into a nor2 must fail.
+# The sweep's addresses must be ignored while their own enables are low, and rd_addr must not be while wr_en is.
 check_rtl_equiv_bad:
 	@rm -rf $(CHECKS_BUILD)/rtl_equiv_bad && mkdir -p $(CHECKS_BUILD)/rtl_equiv_bad
 	@ACS_UNITS=$(ACS_UNITS) scripts/rtl_equiv.py --netlist $(RTL_EQUIV_NETLIST) --module '$(RTL_EQUIV_BAD_MODULE)' \
@@ -111,6 +113,17 @@ check_rtl_equiv_bad:
 	@if ACS_UNITS=$(ACS_UNITS) scripts/rtl_equiv.py --netlist $(CHECKS_BUILD)/rtl_equiv_bad/1_2_yosys.v --module '$(RTL_EQUIV_BAD_MODULE)' \
 	    --out $(CHECKS_BUILD)/rtl_equiv_bad/changed > $(CHECKS_BUILD)/rtl_equiv_bad/check.log 2>&1; then \
 	    echo "rtl_equiv accepted the bad case"; exit 1; fi
-	@grep -qF 'FAIL $(RTL_EQUIV_BAD_MODULE): not equivalent' $(CHECKS_BUILD)/rtl_equiv_bad/check.log || { \
+	@grep -qF 'FAIL $(RTL_EQUIV_BAD_MODULE): cut, any start: not equivalent' $(CHECKS_BUILD)/rtl_equiv_bad/check.log || { \
 	    cat $(CHECKS_BUILD)/rtl_equiv_bad/check.log; echo "rtl_equiv failed the bad case for another reason"; exit 1; }
 	@echo "rtl_equiv passed the intact counter and rejected the one with a nor2 for a nand2"
+	@ACS_UNITS=$(ACS_UNITS) scripts/rtl_equiv.py --netlist $(RTL_EQUIV_NETLIST) --module '$(RTL_EQUIV_USE_MODULE)' --use-only \
+	    --out $(CHECKS_BUILD)/rtl_equiv_bad/use_intact > $(CHECKS_BUILD)/rtl_equiv_bad/use_intact.log 2>&1 || { \
+	    cat $(CHECKS_BUILD)/rtl_equiv_bad/use_intact.log; echo "rtl_equiv found the sweep addresses used while disabled"; exit 1; }
+	@if ACS_UNITS=$(ACS_UNITS) scripts/rtl_equiv.py --netlist $(RTL_EQUIV_NETLIST) --module '$(RTL_EQUIV_USE_MODULE)' --use-only \
+	    --qualify 'dem_sweep:rd_addr=wr_en' --out $(CHECKS_BUILD)/rtl_equiv_bad/use_swapped \
+	    > $(CHECKS_BUILD)/rtl_equiv_bad/use_swapped.log 2>&1; then \
+	    echo "rtl_equiv accepted rd_addr qualified by wr_en"; exit 1; fi
+	@grep -qF 'FAIL $(RTL_EQUIV_USE_MODULE): the design uses rd_addr lane 0 while wr_en is low' \
+	    $(CHECKS_BUILD)/rtl_equiv_bad/use_swapped.log || { \
+	    cat $(CHECKS_BUILD)/rtl_equiv_bad/use_swapped.log; echo "rtl_equiv failed the swapped enable for another reason"; exit 1; }
+	@echo "rtl_equiv found the sweep addresses ignored while disabled, and rd_addr used while wr_en is low"

@@ -16,7 +16,13 @@ ORFS_NETLIST = "build/flow/orfs/results/sky130hd/updraft_bgs/base/1_2_yosys.v"
 FLAT_NETLIST = "build/flow/results/1_synth.v"
 NOTE_FIELDS = ("gold_rtl_registers", "gold_registers", "gate_registers", "gold_inputs", "gold_outputs",
                "gold_boxed_pins", "paired_bits", "sequential_gold_bits", "sequential_gate_bits", "gold_reset_bits",
-               "constant_start_bits", "unknown_constants", "zeroed_unknowns", "miter_inputs")
+               "constant_start_bits", "power_up_gold_bits", "power_up_gate_bits", "power_up_shared_bits",
+               "unknown_constants", "zeroed_unknowns", "miter_inputs")
+
+# Outputs that only address a buffer port are compared while that port's enable is high
+QUALIFIED = {
+    "dem_sweep": [("rd_addr", "rd_en"), ("wr_addr", "wr_en")],
+}
 
 failures = []
 
@@ -95,8 +101,8 @@ def abc_verdict(text):
     return "FAIL", "undecided: " + (lines[-1] if lines else "no output from ABC")
 
 
-def attempt(module, method, work, env, timeout):
-    tag = "%s.%s" % (file_tag(module), method)
+def attempt(module, method, start, qualified, work, env, timeout):
+    tag = "%s.%s.%s%s" % (file_tag(module), method, start, ".qualified" if qualified else "")
     aiger = os.path.join(work, tag + ".aig")
     notes_file = os.path.join(work, tag + ".json")
     for stale in (aiger, notes_file):
@@ -104,11 +110,14 @@ def attempt(module, method, work, env, timeout):
             os.remove(stale)
     miter_env = dict(env, EQUIV_GOLD=os.path.join(work, "..", "rtl.il"),
                      EQUIV_GATE=os.path.join(work, "..", "netlist.il"), EQUIV_MODULE=module,
-                     EQUIV_AIGER=aiger, EQUIV_NOTES=notes_file, EQUIV_CUT="1" if method == "cut" else "0")
+                     EQUIV_AIGER=aiger, EQUIV_NOTES=notes_file, EQUIV_CUT="1" if method == "cut" else "0",
+                     EQUIV_FREE_START="1" if start == "any" else "0",
+                     EQUIV_QUALIFY=" ".join("%s=%s" % pair for pair in qualified))
     status, build_seconds = run_logged(["yosys", "-q", "-l", os.path.join(work, tag + ".yosys.log"), "-y",
                                         os.path.join(SCRIPTS, "rtl_equiv_miter.py")],
                                        os.path.join(work, tag + ".miter.log"), miter_env, timeout)
-    row = {"module": module, "method": method, "result": "FAIL", "reason": "", "seconds": build_seconds}
+    row = {"module": module, "method": method, "start": start, "qualified": " ".join("%s=%s" % pair for pair in qualified),
+           "result": "FAIL", "reason": "", "seconds": build_seconds}
     if os.path.exists(notes_file):
         with open(notes_file) as handle:
             notes = json.load(handle)
@@ -140,17 +149,69 @@ def attempt(module, method, work, env, timeout):
     return row
 
 
+def use_check(module, qualified, work, env, timeout):
+    """The design must not depend on a qualified output while its enable is low"""
+    tag = "%s.use" % file_tag(module)
+    notes_file = os.path.join(work, tag + ".json")
+    if os.path.exists(notes_file):
+        os.remove(notes_file)
+    use_env = dict(env, EQUIV_GOLD=os.path.join(work, "..", "rtl.il"), EQUIV_TOP="updraft_bgs", EQUIV_MODULE=module,
+                   EQUIV_WORK=work, EQUIV_NOTES=notes_file,
+                   EQUIV_QUALIFY=" ".join("%s=%s" % pair for pair in qualified))
+    status, seconds = run_logged(["yosys", "-q", "-l", os.path.join(work, tag + ".yosys.log"), "-y",
+                                  os.path.join(SCRIPTS, "rtl_equiv_use.py")],
+                                 os.path.join(work, tag + ".log"), use_env, timeout)
+    if status != 0 or not os.path.exists(notes_file):
+        return seconds, ["use check not built (status %s, log in %s)" % (status, os.path.join(work, tag + ".log"))]
+    with open(notes_file) as handle:
+        notes = json.load(handle)
+    problems = list(notes["errors"])
+    lanes = {(lane["output"], lane["lane"]) for lane in notes["lanes"]}
+    for output, enable in qualified:
+        if not any(name == output for name, _ in lanes):
+            problems.append("%s: no lane was checked" % output)
+    for lane in notes["lanes"]:
+        abc_log = lane["aiger"] + ".abc.log"
+        status, abc_seconds = run_logged(["yosys-abc", "-c", "read_aiger %s; print_stats; dprove -v" % lane["aiger"]],
+                                         abc_log, env, timeout)
+        seconds += abc_seconds
+        with open(abc_log) as handle:
+            result, reason = abc_verdict(handle.read())
+        if status != 0 or result != "PASS":
+            problems.append("the design uses %s lane %d while %s is low (%s)"
+                            % (lane["output"], lane["lane"], lane["enable"], reason or status))
+    return seconds, problems
+
+
 def prove_module(module, work, env, timeout):
     # Registers paired by name make a combinational proof of most modules. Where synthesis merged or
     # recoded registers, the pairs can fail without a fault, and the proof without pairs decides.
-    first = attempt(module, "cut", work, env, timeout)
-    if first["result"] == "PASS":
-        return first
-    second = attempt(module, "sequential", work, env, timeout)
-    second["seconds"] += first["seconds"]
-    if second["result"] != "PASS":
-        second["reason"] = "%s; with pairs by name: %s" % (second["reason"], first["reason"])
-    return second
+    # Power-up from any value is tried before power-up at 0, and qualified outputs come last.
+    qualified = QUALIFIED.get(module.split("$", 1)[0], [])
+    plans = [("any", []), ("zero", [])] + ([("any", qualified), ("zero", qualified)] if qualified else [])
+    tried = []
+    seconds = 0.0
+    for start, outputs in plans:
+        for method in ("cut", "sequential"):
+            row = attempt(module, method, start, outputs, work, env, timeout)
+            seconds += row["seconds"]
+            if row["result"] == "PASS" and outputs:
+                use_seconds, problems = use_check(module, outputs, work, env, timeout)
+                seconds += use_seconds
+                if problems:
+                    row["result"], row["reason"] = "FAIL", "; ".join(problems)
+                    tried.append("%s, %s start, qualified: %s" % (method, start, row["reason"]))
+                    row["reason"] = "; ".join(tried)
+                    row["seconds"] = seconds
+                    return row
+            if row["result"] == "PASS":
+                row["seconds"] = seconds
+                row["reason"] = "; ".join(tried)
+                return row
+            tried.append("%s, %s start%s: %s" % (method, start, ", qualified" if outputs else "", row["reason"]))
+    row["reason"] = "; ".join(tried)
+    row["seconds"] = seconds
+    return row
 
 
 FLOP = re.compile(r"^\s+sky130_fd_sc_hd__(?:df|sdf|edf)\w+\s+\\?(\S+)\s*\(")
@@ -182,7 +243,7 @@ def register_classes(out, work, modules, netlist, flat):
     rtl = {}
     constant = set()
     for module in modules:
-        notes_file = os.path.join(work, "%s.cut.json" % file_tag(module))
+        notes_file = os.path.join(work, "%s.cut.any.json" % file_tag(module))
         if not os.path.exists(notes_file):
             fail("register classes: no notes for %s" % module)
             continue
@@ -229,7 +290,16 @@ def main():
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each tool run")
     parser.add_argument("--module", action="append", help="prove only these modules (repeatable)")
     parser.add_argument("--skip-flat", action="store_true", help="leave out the flat netlist comparison")
+    parser.add_argument("--qualify", action="append",
+                        help="MODULE:OUTPUT=ENABLE, replacing the built-in table of qualified outputs (repeatable)")
+    parser.add_argument("--use-only", action="store_true",
+                        help="run only the check that the design ignores qualified outputs while disabled")
     args = parser.parse_args()
+    if args.qualify:
+        QUALIFIED.clear()
+        for item in args.qualify:
+            kind, pair = item.split(":", 1)
+            QUALIFIED.setdefault(kind, []).append(tuple(pair.split("=", 1)))
 
     start = time.time()
     out = os.path.abspath(args.out)
@@ -262,7 +332,23 @@ def main():
         for name in set(args.module) - set(modules):
             fail("module %s not found" % name)
 
-    # One sequential proof per module
+    if args.use_only:
+        for name in modules:
+            qualified = QUALIFIED.get(name.split("$", 1)[0])
+            if not qualified:
+                fail("%s has no qualified outputs" % name)
+                continue
+            seconds, problems = use_check(name, qualified, work, env, args.timeout)
+            for problem in problems:
+                fail("%s: %s" % (name, problem))
+            if not problems:
+                print("PASS %s: the design ignores %s (%.1f s)"
+                      % (name, " and ".join("%s while %s is low" % pair for pair in qualified), seconds))
+        print("rtl_equiv took %.0f s" % (time.time() - start))
+        return 1 if failures else 0
+
+    # One sequential proof per module, the long ones with qualified outputs first
+    modules.sort(key=lambda name: name.split("$", 1)[0] not in QUALIFIED)
     rows = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         jobs = {pool.submit(prove_module, name, work, env, args.timeout): name for name in modules}
@@ -272,13 +358,16 @@ def main():
             if row["result"] == "PASS":
                 how = ("%s bits paired by name" % row.get("paired_bits") if row["method"] == "cut"
                        else "sequential, no pairs")
+                how += ", power-up %s" % ("at any value" if row["start"] == "any" else "at 0")
+                if row["qualified"]:
+                    how += ", qualified %s" % row["qualified"]
                 print("PASS %s: %s RTL and %s netlist register bits, %s outputs, %s (%.1f s)"
                       % (row["module"], row.get("gold_rtl_registers"), row.get("gate_registers"),
                          row.get("gold_outputs"), how, row["seconds"]), flush=True)
             else:
                 fail("%s: %s" % (row["module"], row["reason"]))
     rows.sort(key=lambda row: row["module"])
-    fields = ["module", "result", "method"] + list(NOTE_FIELDS) + ["clocks", "aig_latches", "aig_ands",
+    fields = ["module", "result", "method", "start", "qualified"] + list(NOTE_FIELDS) + ["clocks", "aig_latches", "aig_ands",
                                                                     "seconds", "reason"]
     for row in rows:
         row["seconds"] = round(row["seconds"], 1)
@@ -289,6 +378,11 @@ def main():
 
     passed = sum(1 for row in rows if row["result"] == "PASS")
     print("%d of %d modules proved equal to the RTL" % (passed, len(rows)))
+    for power_up, title in (("any", "power-up at any value"), ("zero", "power-up at 0 only")):
+        count = sum(1 for row in rows if row["result"] == "PASS" and row["start"] == power_up and not row["qualified"])
+        print("  %d with %s" % (count, title))
+    count = sum(1 for row in rows if row["result"] == "PASS" and row["qualified"])
+    print("  %d with qualified outputs" % count)
 
     # Hierarchical netlist against the flat one
     if not args.skip_flat and not args.module:
@@ -319,7 +413,7 @@ def main():
             else:
                 fail("flat netlist against the hierarchical one: %s" % (reason if status == 0 else status))
 
-    if not args.module:
+    if not args.module and not args.skip_flat:
         counts = register_classes(out, work, modules, os.path.join(ROOT, args.netlist), os.path.join(ROOT, args.flat))
         for title, count in counts.items():
             print("registers, %s: %d" % (title, count))

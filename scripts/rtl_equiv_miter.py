@@ -224,6 +224,91 @@ def cut_registers(module, pairs):
     module.fixup_ports()
 
 
+def free_bits(module, values, cut_bits):
+    """Register bits with no reset and no constant start, by cell and bit"""
+    found = []
+    for name, cell in registers(module):
+        value = values.get(name)
+        for index in range(cell.getPort(ident("\\Q")).size()):
+            if (name, index) in cut_bits:
+                continue
+            if value is None or value[index] == "x":
+                found.append((name, index))
+    return found
+
+
+def power_up_names(free, names):
+    """Input name of each free bit. A name found once on each side is one input for both. The other
+    RTL bits keep 0, which is one of their legal power-up values."""
+    counts = {}
+    for side in free:
+        for key in free[side]:
+            name = names[side].get(key)
+            if name:
+                counts.setdefault(name, {"gold": 0, "gate": 0})[side] += 1
+    shared = {name for name, count in counts.items() if count["gold"] == 1 and count["gate"] == 1}
+    inputs = {}
+    for side in free:
+        inputs[side] = {}
+        for key in free[side]:
+            name = names[side].get(key)
+            if name in shared:
+                inputs[side][key] = "\\power_up.%s" % name
+            elif side == "gold":
+                continue
+            else:
+                inputs[side][key] = "\\power_up.%s.%s[%d]" % (side, key[0].lstrip("\\"), key[1])
+    return inputs, len(shared)
+
+
+def add_power_up(module, inputs, all_inputs):
+    """Each free bit reads its power-up input in the first cycle and its register after that"""
+    first = module.addWire(ident("$power_up$first"), 1)
+    set_attribute(first, "\\init", ys.Const(1, 1))
+    module.addFf(ident("$power_up$first_ff"), ys.SigSpec(ys.Const(0, 1)), ys.SigSpec(first))
+    wires = {}
+    for name in sorted(all_inputs):
+        wire = module.addWire(ident(name), 1)
+        wire.port_input = True
+        wires[name] = wire
+    by_cell = {}
+    for (cell_name, index), name in inputs.items():
+        by_cell.setdefault(cell_name, {})[index] = name
+    for cell_name, bits in by_cell.items():
+        cell = module.cell(ident(cell_name))
+        q = cell.getPort(ident("\\Q"))
+        held = module.addWire(ident("$power_up$q$%s" % cell_name), q.size())
+        cell.setPort(ident("\\Q"), ys.SigSpec(held))
+        for index in range(q.size()):
+            if index in bits:
+                module.addMux(ident("$power_up$mux$%s$%d" % (cell_name, index)), ys.SigSpec(held, index, 1),
+                              ys.SigSpec(wires[bits[index]]), ys.SigSpec(first), q.extract(index, 1))
+            else:
+                module.connect(q.extract(index, 1), ys.SigSpec(held, index, 1))
+    module.fixup_ports()
+
+
+def qualify_outputs(module, qualified):
+    """Hold each lane of a qualified output at 0 while its enable bit is low"""
+    for output, enable in qualified:
+        port = module.wire(ident("\\" + output))
+        select = module.wire(ident("\\" + enable))
+        if port is None or select is None or not port.port_output or not select.port_output \
+                or port.width % select.width:
+            return "%s qualified by %s: no such pair of outputs" % (output, enable)
+        lane = port.width // select.width
+        module.rename(port, ident("$qualified$" + output))
+        port.port_output = False
+        masked = module.addWire(ident("\\" + output), port.width)
+        masked.port_output = True
+        for index in range(select.width):
+            module.addMux(ident("$qualified$mux$%s$%d" % (output, index)), ys.SigSpec(ys.Const(0, lane)),
+                          ys.SigSpec(port, index * lane, lane), ys.SigSpec(select, index, 1),
+                          ys.SigSpec(masked, index * lane, lane))
+    module.fixup_ports()
+    return None
+
+
 def unknown_constants(module):
     found = []
     for name, cell in module.cells_.items():
@@ -357,6 +442,21 @@ def main():
             pairs[side] = {key: name for key, name in pairs[side].items() if name not in dropped}
         notes["pairs_dropped_for_start_value"] = sorted(dropped)
 
+    # Netlist registers without reset power up at any value. The RTL bit of the same name takes the
+    # same value, and the other RTL bits without reset stay at 0.
+    free_start = os.environ.get("EQUIV_FREE_START") == "1"
+    power_up = {"gold": {}, "gate": {}}
+    if free_start:
+        free = {side: free_bits(design.module(ident("\\" + side)), notes[side + "_reset_values"], pairs[side])
+                for side in ("gold", "gate")}
+        power_up, notes["power_up_shared_bits"] = power_up_names(free, names)
+        notes["power_up_gold_bits"] = len(power_up["gold"])
+        notes["power_up_gate_bits"] = len(free["gate"])
+    power_up_inputs = set(power_up["gold"].values()) | set(power_up["gate"].values())
+
+    qualified = [tuple(item.split("=", 1)) for item in os.environ.get("EQUIV_QUALIFY", "").split()]
+    notes["qualified_outputs"] = ["%s=%s" % item for item in qualified]
+
     multiple = len(set(notes["gold_clocks"]) | set(notes["gate_clocks"])) > 1
     for side in ("gold", "gate"):
         module = design.module(ident("\\" + side))
@@ -364,6 +464,12 @@ def main():
         run("async2sync %s" % side)
         run("dffunmap %s" % side)
         module = design.module(ident("\\" + side))
+        if free_start:
+            add_power_up(module, power_up[side], power_up_inputs)
+        if qualified:
+            error = qualify_outputs(module, qualified)
+            if error:
+                notes["errors"].append("%s: %s" % (side, error))
         values = notes.pop(side + "_reset_values")
         notes[side + "_reset_bits"] = apply_reset_values(module, values)
         if cut:
