@@ -262,10 +262,17 @@ the run in which it passed.
        buffer, and a late clone without one cannot be helped.
      - high
      - The clock report runs on the final layout with sign-off's extraction at
-       ss and ff, and the sign-off ``clocks`` group judges the same limits.
-     - Run 016, clock report on the final layout: clk_root skew 0.582 ns at ss
-       and 0.274 ns at ff, largest root-half pair 0.347 ns at ss, insertion
-       3.310 and 1.285 ns, passed at both corners.
+       ss and ff and holds each domain, its SRAM clock pins included, to the
+       skew limit (bad case ``clock_sram_late``). Sign-off's ``clocks`` group
+       checks clock pin slew and the arrival of port registers, not the skew
+       within a domain, the insertion or the root-half difference.
+     - Run 016 (registers only, the SRAM pins a group of their own): clk_root
+       skew 0.582 ns at ss and 0.274 ns at ff, largest root-half pair 0.347 ns
+       at ss, insertion 3.310 and 1.285 ns; the domains with their SRAM pins
+       were not measured. Run 018, SRAM pins in their domains, on the ECO
+       stage's own extraction (not yet sign-off's): clk_root skew 0.690 ns and
+       insertion 3.574 ns at ss, both over, with every SRAM pin inside the
+       registers' span; 0.312 ns at ff. Open.
    * - DR-29
      - Hold on paths between a relayed and a plain tile, on gating checks and on
        scan hops across tiles moves with the relays and the buffers taken off.

@@ -6,11 +6,15 @@ outline is an L, a square with the northeast corner left free so that the SoC
 can place the tuner DFE there, right next to the pins that take its samples.
 The block contains ten OpenRAM SRAMs and about 115,000 placed cells, and it
 runs on ``clk_root`` at 81.92 MHz with two divided clocks of its own. The
-layout that the flow builds is run 016: run 015's routed database with the
-ECO stage's clock feed relays and hold repair. The build for release 1.0 is this
-layout as the flow rebuilt it from a clean checkout, checked by a whole
-sign-off run (commit 137b9a0) and by a release run (commit eb90f0c, tag
-``v1.0``). Figures from earlier runs name their run. Runs
+views and figures in these notes are those of release 1.0 (tag ``v1.0``), which
+is run 016: run 015's routed database with the ECO stage's clock feed relays
+and hold repair, rebuilt from a clean checkout and checked by a whole sign-off
+run (commit 137b9a0) and a release run (commit eb90f0c). Its RTL has three
+faults at the ports that the RTL from commit 1831f3d mends (run record *018
+Three port faults mended, and a new layout*). The flow of this commit lays out
+the mended RTL as run 018, which is routed but has no final database or views
+yet, so an integrator should not take release 1.0's views for the mended
+block. Figures from earlier runs name their run. Runs
 011 to 016 share the outline and pins, but runs 012 on have smaller clock
 leaves and placements of their own, so the figures of run 011 that depend on
 placement are a guide only. The SRAMs have a typical Liberty only, so every timing
@@ -395,21 +399,25 @@ Open items and known weaknesses
 -------------------------------
 
 * The design is not signed off. Release 1.0 (tag ``v1.0``) ended its release
-  run SIGNOFF FAIL on the two open groups below and passed the other 29. On run
-  016's final layout every layout and timing group of
-  sign-off passes, setup, hold, slew, clock pin slew, port
-  skew, drc and lvs among them. These remain open: sign-off's ``rtl``
-  comparison, which fails on a fault of the tool while ``equiv`` and
-  ``gatesim`` stand in for it, and the mutant score. The synthesized design has
-  95,404 logic cells against the specification's estimate of about 38,000.
-* The clock trees meet their own targets in run 016, with little margin on
-  one figure. On sign-off's parasitics at ss, insertion from ``clk_root``
-  reaches 3.310 ns against 3.5, the skew of ``clk_root`` is 0.582 ns against
-  0.6, and the largest root-half pair differs by 0.347 ns against 0.5. At ff
-  the insertion is at most 1.285 ns and the skew 0.274 ns. Three far tiles
-  are reached through a relay on their feed, one stage more than the rest. The
-  SoC should take the insertion from the abstracts of the layout that it
-  integrates, not from this note.
+  run SIGNOFF FAIL on ``rtl`` and ``mutants`` and passed the other 29 groups,
+  every layout and timing group among them, and it keeps the three port faults
+  above. Sign-off has not been run on run 018. Sign-off's ``rtl`` comparison
+  fails with a count that moves between runs on one netlist, and the step from
+  the RTL to the synthesized netlist is proved by the project's own check for
+  78 of 79 modules only, so RTL-to-netlist equivalence is unproven. The
+  synthesized design has 95,072 logic cells against the specification's
+  estimate of about 38,000.
+* In run 016, on sign-off's parasitics at ss, insertion from ``clk_root``
+  reaches 3.310 ns against 3.5, the skew of the ``clk_root`` registers is
+  0.582 ns against 0.6, and the largest root-half pair differs by 0.347 ns
+  against 0.5. At ff the insertion is at most 1.285 ns and the skew 0.274 ns.
+  Those skews leave out the SRAM clock pins, and the domains with their SRAM
+  pins were not measured on that layout. In run 018, with the SRAM pins
+  counted and on the ECO stage's own extraction, the ``clk_root`` domain
+  spans 0.690 ns and reaches 3.574 ns at ss, both over their limits. Three far
+  tiles are reached through a relay on their feed, one stage more than the
+  rest. The SoC should take the insertion from the abstracts of the layout that
+  it integrates, not from this note.
 * The SRAMs have a typical Liberty only. Their timing is derated by 10% in
   every mode, and their power and drop figures are estimates.
 * The null detector loses nulls below about 12 dB SNR, while the decoder works

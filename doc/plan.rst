@@ -116,8 +116,8 @@ NCO                         24-bit phase accumulator at 2.048 Msps, multiplies b
                             one carrier is 2^24 / 2,048 = 8,192
 null detector               short average (time constant 32 samples) against a long one (2,048 samples);
                             quiet while the short is below 1/8 of the long, which is then frozen; a quiet
-                            stretch of 2,048 to 3,071 samples is a null, dated 4 samples before the sample
-                            that ends it
+                            stretch of 2,048 to 3,071 samples, all taken while capture listens, is a null,
+                            dated 4 samples before the sample that ends it
 guard correlation           sum of guard sample times conj(useful sample n + 1,544) over the stored rows;
                             an offset of e carriers turns it by -2 pi e
 FFT scaling                 the first S passes halve, S = msb(sum of \|x\| over the 2,048 samples) - 16,
