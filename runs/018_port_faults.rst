@@ -208,8 +208,21 @@ pins are registers of ``u_dem.u_cmul`` at 3.574 ns, 127 pins are above 3.45 ns
 and 578 below 2.974 ns. On the second global route the same domain spanned
 2.960 to 3.243 ns, so the routed clock wires and the three relays (which the
 balance step answered by removing 98 buffers against a target of 3.290 ns)
-moved it by 0.4 ns. The root-half pairs differ by 0.331 ns at most at ss. We
-have not yet found which tiles are late or why.
+moved it by 0.4 ns. The root-half pairs differ by 0.331 ns at most at ss.
+
+The latest pins hang off tile s1_t2, behind its relay (0.427 ns), feed
+(0.528 ns) and trunk (0.634 ns). Their clone ``u_gate_dem.u_cell_leaf468``
+rose at 3.740 ns against the balance target of 3.290 ns, and the ECO's balance
+step took one balance buffer off it (``_delay0``) but left the second
+(``_delay0_1``, 0.180 ns). In this run the clones were padded twice, once by
+the clock stage on the placement estimate and again by the balance session on
+the global routes (1,855 buffers against 755 in run 015), and the balance step
+removes only the buffer nearest the rib, whatever the clone's lateness. It
+removed 98 buffers from clones at 3.450 to 3.740 ns (73 in s1_t1, 25 in s1_t2,
+none in s2_t2). The next step is to let it remove further buffers of a clone
+while the clone is still late by more than half a buffer, using each buffer's
+own delay. The earliest pins (2.884 ns) are registers of ``u_fic.u_fib`` under
+tile s0_t0, behind two balance buffers.
 
 .. image:: layout_018.png
 

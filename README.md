@@ -19,7 +19,9 @@ on it. What remains open:
   0.6 and 3.574 ns against 3.5 on the ECO stage's own extraction, with the
   SRAM clock pins counted in their domains (they lie inside the registers'
   span, so the registers set both figures). At ff the domain spans 0.312 ns
-  and passes. The cause is not yet found.
+  and passes. The latest clones sit in the relayed tile s1_t2 and kept one of
+  their two balance buffers, because the ECO's balance step removes only one
+  buffer a clone.
 - RTL-to-netlist equivalence is unproven. The project's own check
   (`make check_rtl_equiv`) proves 78 of the 79 modules of the synthesized
   netlist against the RTL (74 from any power-up value of registers without
