@@ -272,7 +272,9 @@ the run in which it passed.
        were not measured. Run 018, SRAM pins in their domains, on the ECO
        stage's own extraction (not yet sign-off's): clk_root skew 0.690 ns and
        insertion 3.574 ns at ss, both over, with every SRAM pin inside the
-       registers' span; 0.312 ns at ff. Open.
+       registers' span; 0.312 ns at ff. With the balance step that removes
+       each late clone's buffers while they help, on a copy: 0.535 and
+       3.420 ns at ss, 0.254 ns at ff. Open until the layout is signed off.
    * - DR-29
      - Hold on paths between a relayed and a plain tile, on gating checks and on
        scan hops across tiles moves with the relays and the buffers taken off.

@@ -336,9 +336,9 @@ switch $step {
 
     balance {
         # After the relays: a gate clone in a relayed tile that now rises later than the latest
-        # clone elsewhere by more than half a balance buffer's delay loses the balance buffer
-        # nearest its rib (flow/clock_util.tcl pads every clone to the latest one, with
-        # clkbuf_2 stages of about pad_step at the slow corner).
+        # clone elsewhere loses its balance buffers, nearest its rib first, while it is later
+        # by more than half the next buffer's own delay. A clone can carry buffers from the
+        # clock stage and from the balance session on global routes (flow/clock_util.tcl).
         read_db $::env(ECO_IN)
         read_spef $spef
         set ::clock_tree_built 1
@@ -352,7 +352,6 @@ switch $step {
         }
         set_macro_extension 0
         set block [ord::get_db_block]
-        set pad_step 0.3
         set relayed {}
         foreach line [split [string trim [exec cat $work/clock_relays.txt]] \n] {
             if {[regexp {^relay (\S+) (\S+) } $line -> tree tag]} {
@@ -394,10 +393,22 @@ switch $step {
         set touched {}
         set notes [open $work/clock_balance.txt w]
         puts $notes [format "target %.3f ns" $target]
+        set removals {}
         foreach entry $clones {
             lassign $entry clone late tile pads
-            if {$tile ni $relayed || $late - $target <= $pad_step / 2.0 || ![llength $pads]} continue
-            set pad [lindex $pads 0]
+            if {$tile ni $relayed} continue
+            set excess [expr {$late - $target}]
+            foreach pad $pads {
+                set name [$pad getName]
+                set delay [expr {([get_property [get_pins $name/X] arrival_max_rise] \
+                                  - [get_property [get_pins $name/A] arrival_max_rise])}]
+                if {$excess <= $delay / 2.0} break
+                lappend removals [list $pad $clone $tile $late $delay]
+                set excess [expr {$excess - $delay}]
+            }
+        }
+        foreach removal $removals {
+            lassign $removal pad clone tile late delay
             set upstream [[$pad findITerm A] getNet]
             set output [[$pad findITerm X] getNet]
             foreach iterm [$output getITerms] {
@@ -407,7 +418,7 @@ switch $step {
             }
             [$pad findITerm A] disconnect
             [$pad findITerm X] disconnect
-            puts $notes [format "removed %s before %s (%s, %.3f ns)" [$pad getName] [$clone getName] $tile $late]
+            puts $notes [format "removed %s before %s (%s, %.3f ns, buffer %.3f ns)" [$pad getName] [$clone getName] $tile $late $delay]
             odb::dbInst_destroy $pad
             odb::dbNet_destroy $output
             dict set touched [$upstream getName] 1

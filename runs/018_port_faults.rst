@@ -219,10 +219,30 @@ the clock stage on the placement estimate and again by the balance session on
 the global routes (1,855 buffers against 755 in run 015), and the balance step
 removes only the buffer nearest the rib, whatever the clone's lateness. It
 removed 98 buffers from clones at 3.450 to 3.740 ns (73 in s1_t1, 25 in s1_t2,
-none in s2_t2). The next step is to let it remove further buffers of a clone
-while the clone is still late by more than half a buffer, using each buffer's
-own delay. The earliest pins (2.884 ns) are registers of ``u_fic.u_fib`` under
-tile s0_t0, behind two balance buffers.
+none in s2_t2). The earliest pins (2.884 ns) are registers of ``u_fic.u_fib``
+under tile s0_t0, behind two balance buffers.
+
+The balance step now removes a clone's balance buffers one after another, rib
+side first, while the clone is still later than the target by more than half
+the next buffer's own delay (its arrival at X less its arrival at A, at ss).
+We ran the changed step on a copy of the stage's ``clock_routed.odb``, routed
+its changes with the stage's held route (three rounds, 7 nets freed), and
+extracted the result at ss and ff with the stage's own extraction. It removed
+168 buffers (118 in s1_t1, 49 in s1_t2, 1 in s2_t2), both of ``leaf468``'s
+among them, and the clock report passes at both corners::
+
+    Clock arrival at ss_100C_1v60 (ns)        one buffer a clone   each buffer
+    clk_root  skew                            0.690                0.535
+    clk_root  insertion                       3.574                3.420
+    clk_half  skew                            0.385                0.386
+    clk_qtr   skew                            0.270                0.270
+    clk_root  SRAM pins                       2.980 to 3.494       2.980 to 3.310
+    root-half pair, largest                   0.331                0.332
+    ff: clk_root skew, insertion              0.312, 1.393         0.254, 1.335
+
+The stage that was running used the old step, so ``make gds`` at the commit
+with the change reruns the ECO stage from the routed database. The repair
+passes, the route and the acceptance have not run on the changed clock.
 
 .. image:: layout_018.png
 

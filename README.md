@@ -20,8 +20,11 @@ on it. What remains open:
   SRAM clock pins counted in their domains (they lie inside the registers'
   span, so the registers set both figures). At ff the domain spans 0.312 ns
   and passes. The latest clones sit in the relayed tile s1_t2 and kept one of
-  their two balance buffers, because the ECO's balance step removes only one
-  buffer a clone.
+  their two balance buffers, because the ECO's balance step removed only one
+  buffer a clone. The step now removes each buffer of a late clone while it
+  helps; run on a copy of run 018's database, it gave 0.535 ns and 3.420 ns at
+  ss and 0.254 ns at ff on the same extraction, but the ECO stage has not yet
+  been rerun with it.
 - RTL-to-netlist equivalence is unproven. The project's own check
   (`make check_rtl_equiv`) proves 78 of the 79 modules of the synthesized
   netlist against the RTL (74 from any power-up value of registers without
@@ -162,7 +165,8 @@ Closed on release 1.0's layout (run 016) and not yet shown on run 018:
 Open, each in `signoff/pending` or below:
 - Sign-off of run 018 (ECO, fill, GDS, views, whole run with the gate-level
   bench, release run), and the clock skew and insertion of `clk_root` at ss on
-  it (0.690 and 3.574 ns on the ECO's own extraction).
+  it (0.690 and 3.574 ns on the ECO's own extraction with the balance step
+  that ran, 0.535 and 3.420 ns with the changed step on a copy).
 - Sign-off's `rtl` check fails with a register count that moves between runs
   on one netlist (a `tool:` row). The register classes that differ between the
   RTL and the netlist are counted in the row, and it is narrowed once the
