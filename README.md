@@ -7,11 +7,13 @@ NO_DAB where NO_SIGNAL or OK was due; a missed symbol counted in
 `PERF_EVENTS` for a write that an abandon dropped; and a scanner that stopped
 for good when an entry was enabled while it searched the table. Release 1.0
 keeps those faults. Run 018 is the layout of the mended RTL, built by
-`make gds` with the flow of this commit, which is run 016's (run record *018
-Three port faults mended, and a new layout* in `runs/`). It is routed with no
-violation, and its timing ECO was still running when this README was written,
-so it has no final database, GDS or views yet, and sign-off has not been run
-on it. What remains open:
+`make gds` at commit 1831f3d with run 016's flow (run record *018 Three port
+faults mended, and a new layout* in `runs/`). It is routed with no violation,
+and its timing ECO was still running when this README was written, so it has
+no final database, GDS or views yet, and sign-off has not been run on it. The
+ECO stage's balance step has changed since (commit 4b30aed), so `make gds` at
+this commit repeats run 018 up to the routed database and reruns the ECO
+stage from there. What remains open:
 
 - Sign-off of run 018: the ECO stage, fill and GDS, the views, a whole
   sign-off run with the gate-level bench, and a release run.
