@@ -24,6 +24,9 @@ QUALIFIED = {
     "dem_sweep": [("rd_addr", "rd_en"), ("wr_addr", "wr_en")],
 }
 
+# Outputs compared (--outputs); empty compares every output
+COMPARED = []
+
 failures = []
 
 
@@ -102,7 +105,8 @@ def abc_verdict(text):
 
 
 def attempt(module, method, start, qualified, work, env, timeout):
-    tag = "%s.%s.%s%s" % (file_tag(module), method, start, ".qualified" if qualified else "")
+    tag = "%s.%s.%s%s%s" % (file_tag(module), method, start, ".qualified" if qualified else "",
+                            ".outputs_" + "_".join(COMPARED) if COMPARED else "")
     aiger = os.path.join(work, tag + ".aig")
     notes_file = os.path.join(work, tag + ".json")
     for stale in (aiger, notes_file):
@@ -112,7 +116,8 @@ def attempt(module, method, start, qualified, work, env, timeout):
                      EQUIV_GATE=os.path.join(work, "..", "netlist.il"), EQUIV_MODULE=module,
                      EQUIV_AIGER=aiger, EQUIV_NOTES=notes_file, EQUIV_CUT="1" if method == "cut" else "0",
                      EQUIV_FREE_START="1" if start == "any" else "0",
-                     EQUIV_QUALIFY=" ".join("%s=%s" % pair for pair in qualified))
+                     EQUIV_QUALIFY=" ".join("%s=%s" % pair for pair in qualified),
+                     EQUIV_OUTPUTS=" ".join(COMPARED))
     status, build_seconds = run_logged(["yosys", "-q", "-l", os.path.join(work, tag + ".yosys.log"), "-y",
                                         os.path.join(SCRIPTS, "rtl_equiv_miter.py")],
                                        os.path.join(work, tag + ".miter.log"), miter_env, timeout)
@@ -292,9 +297,17 @@ def main():
     parser.add_argument("--skip-flat", action="store_true", help="leave out the flat netlist comparison")
     parser.add_argument("--qualify", action="append",
                         help="MODULE:OUTPUT=ENABLE, replacing the built-in table of qualified outputs (repeatable)")
+    parser.add_argument("--outputs", action="append",
+                        help="compare only these outputs of the modules given with --module (repeatable); "
+                             "for locating an undecided output, never a pass of the module")
     parser.add_argument("--use-only", action="store_true",
                         help="run only the check that the design ignores qualified outputs while disabled")
     args = parser.parse_args()
+    if args.outputs:
+        if not args.module:
+            print("FAIL --outputs needs --module")
+            return 1
+        COMPARED.extend(args.outputs)
     if args.qualify:
         QUALIFIED.clear()
         for item in args.qualify:
@@ -361,6 +374,8 @@ def main():
                 how += ", power-up %s" % ("at any value" if row["start"] == "any" else "at 0")
                 if row["qualified"]:
                     how += ", qualified %s" % row["qualified"]
+                if COMPARED:
+                    how += ", only the outputs %s compared" % " ".join(COMPARED)
                 print("PASS %s: %s RTL and %s netlist register bits, %s outputs, %s (%.1f s)"
                       % (row["module"], row.get("gold_rtl_registers"), row.get("gate_registers"),
                          row.get("gold_outputs"), how, row["seconds"]), flush=True)

@@ -474,6 +474,18 @@ def main():
         notes[side + "_reset_bits"] = apply_reset_values(module, values)
         if cut:
             cut_registers(module, pairs[side])
+        compared = os.environ.get("EQUIV_OUTPUTS", "").split()
+        if compared:
+            # Only the named outputs reach the miter (a narrowing aid of rtl_equiv.py --outputs). The
+            # next state of every cut register stays compared, or a cut proof would assume what it skips.
+            ports = {wire.name.str()[1:] for wire in module.wires_.values() if wire.port_output}
+            for name in sorted(set(compared) - ports):
+                notes["errors"].append("%s: no output %s" % (side, name))
+            for wire in list(module.wires_.values()):
+                if wire.port_output and wire.name.str()[1:] not in compared \
+                        and not wire.name.str().startswith("\\register_next."):
+                    wire.port_output = False
+            module.fixup_ports()
     for side in ("gold", "gate"):
         keys = [(name, index) for name, cell in registers(design.module(ident("\\" + side)))
                 for index in range(cell.getPort(ident("\\Q")).size())]

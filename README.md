@@ -31,9 +31,10 @@ stage from there. What remains open:
   (`make check_rtl_equiv`) proves 78 of the 79 modules of the synthesized
   netlist against the RTL (74 from any power-up value of registers without
   reset, four only from power-up at 0) and the netlist stage's flat netlist
-  against them. `dem_sweep` is undecided: the only differences found are its
-  SRAM address outputs while their enables are low, and with those compared
-  only while enabled the proof neither passes nor finds a counterexample.
+  against them. `dem_sweep` is undecided. Compared output by output, all its
+  outputs but `best_shift` (the 4-bit result of its correlation search) are
+  proved from any power-up, its SRAM addresses compared only while their
+  enables are high; `best_shift` neither passes nor gives a counterexample.
   Sign-off's `rtl` comparison fails with a register count that moves between
   runs on one netlist (a `tool:` row).
 - The cell count, 95,072 logic cells against the specification's estimate of
@@ -173,7 +174,8 @@ Open, each in `signoff/pending` or below:
   on one netlist (a `tool:` row). The register classes that differ between the
   RTL and the netlist are counted in the row, and it is narrowed once the
   check's list is seen on run 018.
-- RTL-to-netlist equivalence: `dem_sweep` is undecided by the own check, and
+- RTL-to-netlist equivalence: `dem_sweep` is undecided by the own check (its
+  output `best_shift`; every other output is proved when compared apart), and
   four modules are proved only from power-up at 0 (own pending row
   `rtl_equiv_dem_sweep`), so the step from the RTL to the synthesized netlist
   is not proved in full.
