@@ -14,7 +14,7 @@ ECO_TIMING = for corner in $(ECO_CORNERS); do \
 	    done; \
 	done
 
-.PHONY: eco eco_only eco_accept check_eco_bad
+.PHONY: eco eco_only eco_accept eco_patch check_eco_bad
 
 eco: route eco_only
 
@@ -56,6 +56,12 @@ eco_accept: eco
 	$(call stage,eco_accept,flow/eco_accept.py $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_eco.odb,\
 	  python3 flow/eco_accept.py $(ECO_DIR) $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_eco.odb $(ECO_KEPT) \
 	    $(FLOW_BUILD)/reports/5_4_eco_kept.txt)
+
+# The held route does not hold the RECT patches of held nets, so a net that it routed can reach
+# one (run 019: a short that LVS found). Such nets are routed again with the patches held.
+eco_patch: eco_accept
+	$(call stage,eco_patch,$(SETUP) flow/eco_patch.tcl flow/eco_patch.py flow/eco_patch_rects.py flow/eco_held.py \
+	  flow/eco_splice.py flow/eco.tcl $(RESULTS)/5_2_route.odb $(ECO_KEPT),$(OPENROAD) flow/eco_patch.tcl)
 
 # Bad case for the route step's guard, on the small gcd design routed by ORFS on our routing layers.
 # ORFS applies layers.tcl at its floorplan, so gcd is built again from the start when it changes.

@@ -94,8 +94,8 @@ grt: cts
 route: grt
 	$(call stage,route,$(SETUP) flow/detail_route.tcl $(RESULTS)/5_1_grt.odb,$(OPENROAD) flow/detail_route.tcl)
 
-finish: eco_accept
-	$(call stage,finish,$(SETUP) flow/finish.tcl $(RESULTS)/5_4_eco_kept.odb,$(OPENROAD) flow/finish.tcl)
+finish: eco_patch
+	$(call stage,finish,$(SETUP) flow/finish.tcl $(RESULTS)/5_5_eco_patched.odb,$(OPENROAD) flow/finish.tcl)
 
 # GDS by KLayout from the final DEF, with the kit's cell and SRAM layouts. The technology file
 # finds its LEFs relative to the DEF's folder, so it is generated for the results folder.
