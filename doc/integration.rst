@@ -4,21 +4,21 @@ Updraft-BGS integration notes
 ``updraft_bgs`` goes into the car radio SoC as one hard block in sky130hd. Its
 outline is an L, a square with the northeast corner left free so that the SoC
 can place the tuner DFE there, right next to the pins that take its samples.
-The block contains ten OpenRAM SRAMs and about 115,000 placed cells, and it
-runs on ``clk_root`` at 81.92 MHz with two divided clocks of its own. The
-views and figures in these notes are those of release 1.0 (tag ``v1.0``), which
-is run 016: run 015's routed database with the ECO stage's clock feed relays
-and hold repair, rebuilt from a clean checkout and checked by a whole sign-off
-run (commit 137b9a0) and a release run (commit eb90f0c). Its RTL has three
-faults at the ports that the RTL from commit 1831f3d mends (run record *018
-Three port faults mended, and a new layout*). The flow of this commit lays out
-the mended RTL as run 018, which is routed but has no final database or views
-yet, so an integrator should not take release 1.0's views for the mended
-block. Figures from earlier runs name their run. Runs
-011 to 016 share the outline and pins, but runs 012 on have smaller clock
-leaves and placements of their own, so the figures of run 011 that depend on
-placement are a guide only. The SRAMs have a typical Liberty only, so every timing
-figure that passes through an SRAM is an estimate.
+The block contains ten OpenRAM SRAMs and 116,302 placed standard cells besides
+taps and fill (run 019), and it runs on ``clk_root`` at 81.92 MHz with two
+divided clocks of its own.
+
+The views and figures in these notes are those of run 019, and figures from
+other runs name their run. Run 019 lays out the RTL of commit 1831f3d, which
+mends three faults that release 1.0 shows at its ports (run record *018 Three
+port faults mended, and a new layout*). It is run 018's routed database with
+the timing ECO stage run again at commit 4b30aed, whose balance step took 168
+balance buffers off the late clones. Release 1.0 (tag ``v1.0``) is run 016,
+checked by a whole sign-off run (commit 137b9a0) and a release run (commit
+eb90f0c). Runs 011 to 019 share the outline and pins, but runs 012 on have
+smaller clock leaves and placements of their own, so the figures of run 011
+that depend on placement are a guide only. The SRAMs have a typical Liberty
+only, so every timing figure that passes through an SRAM is an estimate.
 
 ``make views`` first runs sign-off's own extraction of the final layout
 (``signoff run --only parasitics --out build/signoff/extract``). It then writes
@@ -29,12 +29,12 @@ smaller outline of run 009 onwards. The LEF and the three Liberty abstracts
 are committed in ``views/`` (``make publish_views`` copies them there), and
 every whole sign-off run compares them with ``build/handoff`` through the
 ``[[rebuilt]]`` entries of its configuration. The committed files are those
-of run 016.
+of run 019.
 
 Outline and pins
 ----------------
 
-In run 016 the bounding box is 2,860 by 2,860 um and the notch is 1,144 um wide
+In run 019 the bounding box is 2,860 by 2,860 um and the notch is 1,144 um wide
 and 1,001 um tall, so the L spans x = 0 to 2,860 um up to y = 1,859 um and x = 0
 to 1,716 um above it. Signal pins sit on the edges, on met2 along horizontal
 edges (0.28 by 2 um) and on met3 along vertical ones (2 by 0.3 um). Their
@@ -105,7 +105,7 @@ clock pin that the clock reaches, the divided domains included. The figures
 are without on-chip derates, as the rest of the abstract's arcs, and the SoC's
 own drive to the pin comes on top.
 
-The table gives the rising edge in run 016, earliest to latest. "Through the
+The table gives the rising edge in run 019, earliest to latest. "Through the
 abstract" adds the drive of a ``sky130_fd_sc_hd__buf_4`` at the pin, as the
 hand-off SDC sets it, and "routed" is the block's own arrival at the same
 clock pins under sign-off's constraints.
@@ -113,22 +113,22 @@ clock pins under sign-off's constraints.
 ==============================  =================  =================  =================
 Clock pin (ns)                  ss_100C_1v60       tt_025C_1v80       ff_n40C_1v95
 ==============================  =================  =================  =================
-``clk_root``, in the abstract   2.484 to 3.076     1.353 to 1.744     0.917 to 1.196
-``clk_root``, through it        2.549 to 3.142     1.390 to 1.782     0.942 to 1.221
-``clk_root``, routed            2.561 to 3.151     1.396 to 1.787     0.945 to 1.224
-``pclk``, in the abstract       2.014 to 2.119     1.105 to 1.162     0.736 to 0.776
-``pclk``, through it            2.532 to 2.636     1.406 to 1.463     0.941 to 0.980
-``pclk``, routed                2.645 to 2.748     1.450 to 1.507     0.957 to 0.997
+``clk_root``, in the abstract   2.669 to 3.188     1.477 to 1.833     1.005 to 1.247
+``clk_root``, through it        2.728 to 3.248     1.510 to 1.867     1.027 to 1.270
+``clk_root``, routed            2.738 to 3.256     1.514 to 1.871     1.029 to 1.272
+``pclk``, in the abstract       1.971 to 2.064     1.078 to 1.133     0.718 to 0.756
+``pclk``, through it            2.488 to 2.581     1.398 to 1.453     0.936 to 0.974
+``pclk``, routed                2.599 to 2.691     1.441 to 1.496     0.951 to 0.989
 ==============================  =================  =================  =================
 
 Read through the abstract, the SoC's timer reports these as internal clock
 latency (``report_clock_latency -include_internal_latency``), and the
 consistency check holds the figures through the abstract to the routed ones
 within its margin. The sign-off budgets at the ports count from a register
-near the mean arrival, picked again at each corner. In run 016, for
-``clk_root`` that register is reached 2.68 to 2.97 ns after the edge at the
-port at ss, 1.49 to 1.65 ns at tt and 1.02 to 1.12 ns at ff (early to late),
-and for ``pclk`` 2.58 to 2.85, 1.41 to 1.56 and 0.94 to 1.04 ns. The spread of
+near the mean arrival, picked again at each corner. In run 019, for
+``clk_root`` that register is reached 2.84 to 3.14 ns after the edge at the
+port at ss, 1.58 to 1.75 ns at tt and 1.07 to 1.19 ns at ff (early to late),
+and for ``pclk`` 2.51 to 2.78, 1.40 to 1.54 and 0.92 to 1.02 ns. The spread of
 the ``clk_root`` arrivals is within the clock trees' own targets at ss and ff,
 as the open items below describe.
 
@@ -143,33 +143,34 @@ four-phase handshake, bounded by ``set_max_delay 10.0 -ignore_clock_latency``
 in both directions with the hold check taken off. The full list, one row a
 register pair with the arrivals at ss and ff, is ``crossings.csv``.
 
-In run 016 the register pairs and their figures are these. A difference is
+In run 019 the register pairs and their figures are these. A difference is
 the launch arrival less the capture arrival, and a slack is against the
 10 ns bound.
 
 =====================================  =====  ===================================  =========================
 Crossing                               Pairs  ss                                   ff
 =====================================  =====  ===================================  =========================
-``clk_root`` to ``clk_half``           1,690  none over, worst -0.347 ns           none over, worst -0.126
-``clk_half`` to ``clk_root``           953    none over, worst +0.330 ns           none over, worst +0.144
-``clk_root`` to ``clk_qtr``            27     none over, worst +0.081 ns           none over, worst -0.044
-``clk_qtr`` to ``clk_root``            69     none over, worst -0.153 ns           none over, worst -0.053
-``pclk`` to core, synchronizer         2      slack 7.09 ns                        slack 9.12 ns
-``pclk`` to core, qualified payload    43     slack 6.85 ns                        slack 9.01 ns
-core to ``pclk``, synchronizer         3      slack 8.29 ns                        slack 9.51 ns
-core to ``pclk``, qualified response   33     slack 7.93 ns                        slack 9.37 ns
-core to ``pclk``, scan lockup          1      slack 8.86 ns                        slack 9.68 ns
+``clk_root`` to ``clk_half``           1,690  none over, worst +0.257 ns           none over, worst +0.098
+``clk_half`` to ``clk_root``           953    none over, worst -0.331 ns           none over, worst -0.128
+``clk_root`` to ``clk_qtr``            40     none over, worst +0.151 ns           none over, worst +0.054
+``clk_qtr`` to ``clk_root``            69     none over, worst -0.162 ns           none over, worst -0.056
+``pclk`` to core, synchronizer         2      slack 7.16 ns                        slack 9.14 ns
+``pclk`` to core, qualified payload    43     slack 6.89 ns                        slack 9.02 ns
+core to ``pclk``, synchronizer         3      slack 8.37 ns                        slack 9.53 ns
+core to ``pclk``, qualified response   33     slack 8.05 ns                        slack 9.40 ns
+core to ``pclk``, scan lockup          1      slack 8.85 ns                        slack 9.68 ns
 =====================================  =====  ===================================  =========================
 
-The worst pair at ss runs from ``u_fic.u_traceback.next_segment[0]``
-(``clk_root``) into ``u_fic.step_limit[6]`` (``clk_half``). The 56 pairs with
-an SRAM port run from the decision registers of the ACS array and from the ACS
+The worst pairs, at ss and at ff, run from bits 0 to 3 of
+``u_fic.u_acs_ctrl.survivor_step`` (``clk_half``) into
+``u_fic.u_survivor.steps_written[8]`` (``clk_root``). The 56 pairs with an
+SRAM port run from the decision registers of the ACS array and from the ACS
 control registers into ``surv_bank0`` and ``surv_bank1``, and none of them
-differs by more than 0.330 ns at ss or 0.144 ns at ff. The synchronizers are
+differs by more than 0.255 ns at ss or 0.098 ns at ff. The synchronizers are
 ``u_apb.busy`` and ``u_apb.drain_request`` into the core, and
 ``u_apb.acknowledge``, ``u_apb.drain_acknowledge`` and
 ``u_rst.core_in_reset`` back to ``pclk``. The scan lockup path
-(``scan_lockup_6`` into ``u_apb.address_q[6]``) is a chain passing into the APB
+(``scan_lockup_6`` into ``u_apb.wdata_q[17]``) is a chain passing into the APB
 registers and carries data in shift mode only.
 
 Resets
@@ -202,7 +203,7 @@ of two 5 um bands follows the L just inside the outline, VPWR outside and VGND
 inside, with the horizontal bands on met5 and the vertical ones on met4. The
 SoC feeds the block at the points that sign-off's drop analysis feeds, 23 on
 each net spread along the three met5 bands of the south edge, the notch and
-the north edge. In run 016 they lie 275 to 281 um apart, on the band centre
+the north edge. In run 019 they lie 275 to 281 um apart, on the band centre
 lines at y = 10.26, 1,847.50 and 2,848.46 um for VPWR and y = 17.26, 1,840.50
 and 2,841.46 um for VGND. The LEF gives each as a 5 by 5 um met5 port of the
 supply pin, and the power grid must reach every one of them.
@@ -233,7 +234,7 @@ block's own grid, which the LEF obstructs.
 Test
 ----
 
-In run 016 the block has eight scan chains of 938 and 939 flops, stitched by
+In run 019 the block has eight scan chains of 939 flops each, stitched by
 location, with seven lockup latches where a chain passes from one clock
 branch to the next. Each chain runs from ``scan_in[k]`` to ``scan_out[k]``.
 
@@ -267,8 +268,9 @@ compares those with the ones built here.
 =====================================  ==========================================  ===========================================
 File                                   Made                                        Checked
 =====================================  ==========================================  ===========================================
-``updraft_bgs.gds``                    a copy of the flow's GDS, the file that     sign-off's DRC and LVS at 137b9a0 on the
-                                       sign-off reads, with its SHA-256            same file, and nothing more here
+``updraft_bgs.gds``                    a copy of the flow's GDS, the file that     sign-off's DRC and LVS (run 016's file at
+                                       sign-off reads, with its SHA-256            137b9a0, run 019's not yet), and nothing
+                                                                                   more here
 ``updraft_bgs.lef``, ``pins.csv``      ``flow/views_lef.py`` from the database     read back with the kit's technology LEF
                                                                                    (``scripts/check_abstract_lef.py``), and
                                                                                    placed around
@@ -276,7 +278,7 @@ File                                   Made                                     
 ``updraft_bgs_CORNER.lib``             ``write_timing_model`` in                   a one-instance top against the routed block
                                        ``flow/views.tcl``, then                    (``scripts/check_abstract.tcl``), and read
                                        ``flow/views_liberty.py``                   by Yosys (``read_liberty -lib``) by hand
-``updraft_bgs.v``                      a copy of the flow's netlist                not here (run 016 shifted the scan chains
+``updraft_bgs.v``                      a copy of the flow's netlist                not here (run 019 shifted the scan chains
                                                                                    and ran the four-state bench on it)
 ``updraft_bgs_pg.v``                   ``write_verilog -include_pwr_gnd`` from     not checked
                                        the database (``flow/views_netlist.tcl``)
@@ -300,7 +302,7 @@ routed ring. On a grid of 9,409 points it checks that met1 to met4 are
 obstructed over the whole L and nowhere in the notch, and that the OVERLAP
 shapes cover exactly the L. The placement check adds an OVERLAP layer to the
 kit's technology, places the block with one buffer in the notch and one over
-the L, and runs the detailed placer. In run 016 the buffer in the notch moved
+the L, and runs the detailed placer. In run 019 the buffer in the notch moved
 0.96 um and the one over the L was moved 934 um, off the L. In run 008, without
 the OVERLAP shapes, the placer pushed both out of the bounding box.
 
@@ -312,17 +314,17 @@ block's registers, through a reference pin that sign-off's ``at_mean_arrival``
 picks. That procedure is not available to the SoC, so each hand-off SDC gives the budget
 as a plain number measured from the clock edge at the port, at one corner.
 For example, ``dfe_sync`` has 5.5 ns of input delay after the mean ``clk_root``
-arrival, which at ss in run 016 becomes ``set_input_delay 8.4671 -max``. The
+arrival, which at ss in run 019 becomes ``set_input_delay 8.6387 -max``. The
 file is otherwise sign-off's own constraint set as the timer read it, with
 the divided clocks generated at their gates. Each file is read back into a
 session of its own and must time every port as sign-off did, less the
 reconvergence credit that a reference pin's shared clock path earned it.
 
-In run 016 every port's setup and hold slack under the hand-off SDC came
+In run 019 every port's setup and hold slack under the hand-off SDC came
 within 0.0001 ns of sign-off's in both modes and at every corner. To get
 there, the delays of the 33 outputs on ``clk_half`` (``res_data`` and
 ``res_valid``) are moved in functional mode. With a plain number the timer
-times those outputs 0.27 ns better at ss (0.15 at tt, 0.10 at ff) than with
+times those outputs 0.29 ns better at ss (0.16 at tt, 0.11 at ff) than with
 the reference pin, partly from a reconvergence credit on the gate's latency.
 The read-back step moves each such delay by the difference and times it
 again, and it fails if any port then times better than sign-off or worse by
@@ -357,43 +359,44 @@ the abstract SDC and compares the worst setup and hold slack through every
 port with the routed block's own under the hand-off SDC at the same corner.
 The block's slacks are taken without clock reconvergence pessimism removal.
 With it, a port whose register shares the clock network with a divided
-clock's source earns a credit, in run 016 up to 0.23 ns at ss on ``dfe_i``
-and 0.10 ns on ``res_data``, ``res_valid`` and ``res_ready``. A Liberty
-abstract has no clock path inside from which to earn it. Through the abstract
-the SoC therefore sees those ports up to 0.24 ns worse than the block is,
-which is on the safe side.
+clock's source earns a credit. In run 019 at ss it is up to 0.22 ns on
+``dfe_i``, 0.14 ns on ``dfe_q`` and 0.06 ns on ``dfe_valid``, ``res_data``,
+``res_valid`` and ``res_ready``. A Liberty abstract has no clock path inside
+from which to earn it. Through the abstract the SoC therefore sees those ports
+up to 0.23 ns worse than the block is, which is on the safe side.
 
-In run 016 the figures are these.
+In run 019 the figures are these.
 
 ==============  ==========  ===================================  ===================================
 Corner          Port slack  Largest difference, all ports        Largest, APB ports aside
                 checks
 ==============  ==========  ===================================  ===================================
-ss_100C_1v60    336         +0.1420 ns (``paddr[6]`` hold)       -0.1005 ns (``res_phase`` setup)
+ss_100C_1v60    336         +0.1431 ns (``paddr[4]`` hold)       -0.1003 ns (``gap_retune`` setup)
 tt_025C_1v80    336         -0.0641 ns (``res_phase`` setup)     -0.0641 ns (``res_phase`` setup)
-ff_n40C_1v95    336         -0.0489 ns (``res_phase`` setup)     -0.0489 ns (``res_phase`` setup)
+ff_n40C_1v95    336         -0.0455 ns (``gap_retune`` setup)    -0.0455 ns (``gap_retune`` setup)
 ==============  ==========  ===================================  ===================================
 
 Over all ports, run 012 gave +0.147, +0.064 and -0.034 ns, run 013 gave
-+0.148, -0.064 and -0.049 ns, and run 015 gave the figures of run 016.
++0.148, -0.064 and -0.049 ns, and runs 015 and 016 gave +0.142, -0.064 and
+-0.049 ns.
 
 The stated margin is 0.20 ns on every port check and on the insertion, at
 every corner, and all three corners pass. A positive difference means the
 abstract is optimistic. The APB ports take the ``pclk`` error described in the
-last open item, which makes their hold up to 0.142 ns optimistic at ss in run 016. Before
+last open item, which makes their hold up to 0.143 ns optimistic at ss in run 019. Before
 the credit was left out of the comparison, run 012 failed at ss on eight
 ``res_data`` and ``res_valid`` setup checks (-0.208 to -0.243 ns), and run 011
 passed by 5 ps.
 
 The check was seen to fail on the ff abstract relabelled as ss
-(``tests/cases/abstract_bad/ff_as_ss.sed``). In run 016 it reported 319
-failures, off by up to 4.57 ns. The LEF read-back was seen to fail on the abstract with
+(``tests/cases/abstract_bad/ff_as_ss.sed``). In run 019 it reported 322
+failures, off by up to 4.68 ns. The LEF read-back was seen to fail on the abstract with
 ``gap_ack`` moved to met3 and ``res_valid`` left out
 (``tests/cases/abstract_lef_bad/pins.sed``), and the placement check on
 OVERLAP shapes that cover the notch (``no_notch.sed``). The SDC read-back was
 seen to fail on the ss SDC with the ``gap_ack`` budget raised to 12 ns
-(``tests/cases/handoff_sdc_bad/gap_ack.sed``), 3.53 ns worse than sign-off in
-run 016. ``make handoff_check_bad`` runs all four.
+(``tests/cases/handoff_sdc_bad/gap_ack.sed``), 3.36 ns worse than sign-off in
+run 019. ``make handoff_check_bad`` runs all four.
 
 Open items and known weaknesses
 -------------------------------
@@ -407,17 +410,19 @@ Open items and known weaknesses
   78 of 79 modules only, so RTL-to-netlist equivalence is unproven. The
   synthesized design has 95,072 logic cells against the specification's
   estimate of about 38,000.
-* In run 016, on sign-off's parasitics at ss, insertion from ``clk_root``
-  reaches 3.310 ns against 3.5, the skew of the ``clk_root`` registers is
-  0.582 ns against 0.6, and the largest root-half pair differs by 0.347 ns
-  against 0.5. At ff the insertion is at most 1.285 ns and the skew 0.274 ns.
-  Those skews leave out the SRAM clock pins, and the domains with their SRAM
-  pins were not measured on that layout. In run 018, with the SRAM pins
-  counted and on the ECO stage's own extraction, the ``clk_root`` domain
-  spans 0.690 ns and reaches 3.574 ns at ss, both over their limits. Three far
-  tiles are reached through a relay on their feed, one stage more than the
-  rest. The SoC should take the insertion from the abstracts of the layout that
-  it integrates, not from this note.
+* The clock trees meet their limits with little to spare. In run 019, on
+  sign-off's parasitics at ss and with each SRAM clock pin counted in its
+  domain, insertion from ``clk_root`` reaches 3.420 ns against 3.5, which
+  leaves 0.080 ns. The ``clk_root`` domain spans 2.884 to 3.420 ns, a skew of
+  0.535 ns against 0.6, with its 18 SRAM pins at 2.980 to 3.310 ns. The
+  ``clk_half`` domain spans 0.385 ns (its two SRAM pins at 3.015 to 3.086 ns)
+  and ``clk_qtr`` 0.270 ns. Of the 2,752 register pairs between ``clk_root``
+  and the divided clocks, the largest difference is 0.331 ns against 0.5. At
+  ff the insertion is at most 1.335 ns, the three domains span 0.254, 0.133
+  and 0.108 ns, and the largest pair differs by 0.128 ns. The clock report
+  passes at both corners. Three far tiles are reached through a relay on their
+  feed, one stage more than the rest. The SoC should take the insertion from
+  the abstracts of the layout that it integrates, not from this note.
 * The SRAMs have a typical Liberty only. Their timing is derated by 10% in
   every mode, and their power and drop figures are estimates.
 * The null detector loses nulls below about 12 dB SNR, while the decoder works
@@ -432,4 +437,4 @@ Open items and known weaknesses
   treats the whole bounding box as the block's.
 * ``pclk`` enters on the west edge and runs about 1 mm to its clock mux. The
   abstract sees that wire as pin capacitance, so its ``pclk`` insertion is
-  0.11 ns short of the routed block's at ss in run 016.
+  0.11 ns short of the routed block's at ss in run 019.
