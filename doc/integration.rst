@@ -404,10 +404,13 @@ Open items and known weaknesses
 * The design is not signed off. Release 1.0 (tag ``v1.0``) ended its release
   run SIGNOFF FAIL on ``rtl`` and ``mutants`` and passed the other 29 groups,
   every layout and timing group among them, and it keeps the three port faults
-  above. Sign-off has not been run on run 018. Sign-off's ``rtl`` comparison
-  fails with a count that moves between runs on one netlist, and the step from
-  the RTL to the synthesized netlist is proved by the project's own check for
-  78 of 79 modules only, so RTL-to-netlist equivalence is unproven. The
+  above. On run 019 a whole sign-off run was under way when these notes were
+  written, and every group that had ended passed but ``rtl``, whose
+  comparison fails ``res_phase``, 918 registers and 22 SRAM inputs with
+  causes not yet shown (on release 1.0's netlist its count moved between
+  runs). The step from the RTL to the synthesized netlist is proved by the
+  project's own check for 78 of 79 modules only, so RTL-to-netlist
+  equivalence is unproven. The
   synthesized design has 95,072 logic cells against the specification's
   estimate of about 38,000.
 * The clock trees meet their limits with little to spare. In run 019, on

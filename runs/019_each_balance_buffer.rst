@@ -143,3 +143,25 @@ consistency check passed at every corner, at ss with 336 port checks and a
 largest difference of +0.1431 ns against the margin of 0.200 ns. The scan
 shift of all eight chains (939 flops each) and the floorplan check passed on
 the final netlist and database.
+
+Sign-off
+--------
+
+The whole run on the patched layout, ``make signoff SIGNOFF_ARGS="-j 14
+--record"`` started on commit 7b8871b, was still running when this record was
+written. The groups that had ended::
+
+    PASS  slack        42 of 42 items passed, 496 s
+    PASS  clocks       19 of 19 items passed, 867 s
+    PASS  lvs          12 of 12 items passed, 2352 s
+    PASS  drc          3 of 3 items passed, 2402 s
+    PASS  routing      6 of 6 items passed, 3249 s
+    PASS  power        4 of 4 items passed, 3573 s
+    PASS  ir           2 of 2 items passed, 4949 s
+    OPEN  rtl          3 of 6 items passed, 6089 s
+
+and lock, rebuilt, design, size, structure, bench, crossings, equiv, grid,
+placement, coverage, antenna, electrical, parasitics, corners, exceptions,
+constrained, sdc and macros passed too. ``rtl`` failed ``res_phase``, 918 of
+7,370 registers (841 unmatched, 77 differing) and 22 SRAM inputs, each now a
+row of its own in ``signoff/pending``.

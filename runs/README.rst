@@ -31,11 +31,14 @@ Run                             Cells        Stage reached     WNS ns    TNS ns 
 016_feed_relays_held_eco        98,901       GDS, sign-off     +0.200    0.000     +0.033    0         0        7.035
 017_release_1_0                 98,901       GDS, sign-off     +0.200    0.000     +0.033    0         0        7.035
 018_port_faults                 98,576       timing ECO        -0.028    -0.047    -0.049    0         0        7.035
+019_each_balance_buffer         98,576       GDS, sign-off     +0.114    0.000     +0.030    0         0        7.035
 ==============================  ===========  ================  ========  ========  ========  ========  =======  ==========
 
 Cells are those of the synthesized netlist. Run 018's timing is the ECO
 stage's own extraction of the routed database before its repair, since the
-stage had not ended and sign-off had not run when its record was written. The last column is the area of the
+stage had not ended and sign-off had not run when its record was written.
+Run 019's timing is the ECO stage's own extraction after its repair; sign-off's
+``slack`` group passed 42 of 42 on the final layout. The last column is the area of the
 L, the square less the notch. Sign-off's die and core areas in ``signoff.csv``
 are those of the bounding box. Run 003 placed 108,117 cells (taps aside) on 46.0% of the L core, and
 its rerun 108,205 cells on 46.1%. Run 005's setup misses are three scan inputs

@@ -1,32 +1,25 @@
 # Updraft-BGS
 
-**The block is not signed off.** The RTL from commit 1831f3d mends three
-faults that release 1.0 (tag `v1.0`, run 016's layout) shows at its ports: a
-null taken from quiet samples of before `gap_ack`, so that a visit ended
-NO_DAB where NO_SIGNAL or OK was due; a missed symbol counted in
-`PERF_EVENTS` for a write that an abandon dropped; and a scanner that stopped
-for good when an entry was enabled while it searched the table. Release 1.0
-keeps those faults. Run 018 is the layout of the mended RTL, built by
-`make gds` at commit 1831f3d with run 016's flow (run record *018 Three port
-faults mended, and a new layout* in `runs/`). It is routed with no violation,
-and its timing ECO was still running when this README was written, so it has
-no final database, GDS or views yet, and sign-off has not been run on it. The
-ECO stage's balance step has changed since (commit 4b30aed), so `make gds` at
-this commit repeats run 018 up to the routed database and reruns the ECO
-stage from there. What remains open:
+**The block is not signed off.** Run 019 is the layout of the RTL from
+commit 1831f3d, which mends three faults that release 1.0 (tag `v1.0`, run
+016's layout) shows at its ports: a null taken from quiet samples of before
+`gap_ack`, so that a visit ended NO_DAB where NO_SIGNAL or OK was due; a
+missed symbol counted in `PERF_EVENTS` for a write that an abandon dropped;
+and a scanner that stopped for good when an entry was enabled while it
+searched the table. Release 1.0 keeps those faults. The mends went into a
+new layout, not into a functional ECO on release 1.0's database, so no ECO
+script or metal change for them exists. `make gds` at commit 7b8871b builds
+run 019 from the committed files (run record *019 Each balance buffer of a
+late clone, and sign-off of the mended RTL* in `runs/`). A whole sign-off run on the final layout (`make signoff SIGNOFF_ARGS="-j 14 --record"`, started on commit 7b8871b) was still running when this README was written. Every group that had ended by then passed, the layout and timing groups among them (`lvs`, `drc`, `routing`, `antenna`, `slack` 42 of 42, `electrical`, `clocks`, `power`, `ir`), except `rtl`, which is open. The gate-level bench, the mutant draw and the record had not ended.
 
-- Sign-off of run 018: the ECO stage, fill and GDS, the views, a whole
-  sign-off run with the gate-level bench, and a release run.
-- Clock skew and insertion of `clk_root` at ss on run 018: 0.690 ns against
-  0.6 and 3.574 ns against 3.5 on the ECO stage's own extraction, with the
-  SRAM clock pins counted in their domains (they lie inside the registers'
-  span, so the registers set both figures). At ff the domain spans 0.312 ns
-  and passes. The latest clones sit in the relayed tile s1_t2 and kept one of
-  their two balance buffers, because the ECO's balance step removed only one
-  buffer a clone. The step now removes each buffer of a late clone while it
-  helps; run on a copy of run 018's database, it gave 0.535 ns and 3.420 ns at
-  ss and 0.254 ns at ff on the same extraction, but the ECO stage has not yet
-  been rerun with it.
+What remains open:
+
+- The end of that sign-off run (gate-level bench, mutants, record) and the
+  own checks after it (`make final_checks`), and a release run on run 019.
+- Sign-off's `rtl` comparison: on run 019 it fails `res_phase`, 918 of 7,370
+  registers and 22 SRAM inputs, with causes not yet matched register by
+  register (three rows in `signoff/pending`; on release 1.0's netlist its
+  count moved between runs).
 - RTL-to-netlist equivalence is unproven. The project's own check
   (`make check_rtl_equiv`) proves 78 of the 79 modules of the synthesized
   netlist against the RTL (74 from any power-up value of registers without
@@ -35,8 +28,6 @@ stage from there. What remains open:
   outputs but `best_shift` (the 4-bit result of its correlation search) are
   proved from any power-up, its SRAM addresses compared only while their
   enables are high; `best_shift` neither passes nor gives a counterexample.
-  Sign-off's `rtl` comparison fails with a register count that moves between
-  runs on one netlist (a `tool:` row).
 - The cell count, 95,072 logic cells against the specification's estimate of
   about 38,000, at the planned `ACS_UNITS` of 32.
 
@@ -48,13 +39,13 @@ in the next, reads the ensemble ID and grades the link, and streams a record to
 service following. It is one flat block, `updraft_bgs`, in sky130hd with ten
 OpenRAM SRAMs, running at 81.92 MHz with on-block 40.96 and 20.48 MHz clocks.
 
-![layout of run 018](runs/layout_018.png)
+![layout of run 019](runs/layout_019.png)
 
-Run 018 routed, after the ECO's clock steps: SRAMs in blue with their
-orientation, registers in red, other cells in grey, and the clock network drawn
-as straight lines from each driver to its loads. The feeds fan out from the
-gate row at the `clk_root` pin (bottom centre) to five spines, whose ribs carry
-the cloned clock gates, and three feeds pass a relay halfway.
+Run 019, the final database: SRAMs in blue with their orientation, registers
+in red, other cells in grey, and the clock network drawn as straight lines
+from each driver to its loads. The feeds fan out from the gate row at the
+`clk_root` pin (bottom centre) to five spines, whose ribs carry the cloned
+clock gates, and three feeds pass a relay halfway.
 
 The [plan](doc/plan.rst) gives the design, the [interface](doc/interface.rst)
 its ports and registers, the [design review](doc/design_review.rst) the cases
@@ -73,15 +64,23 @@ passes all twelve runs, coverage is 99.2% of lines and 98.4% of branches, and
 (`signoff run --only lock,design,bench,coverage,mutants,size` on commit
 7f528fa, run record *Mutants on the bench*).
 
-Run 018 took `make gds` from an empty build folder through routing on this
-machine: synthesis to power grid 3 minutes, global placement 17, placement to
-clock network 6, global routing 1 hour 58 minutes, detailed routing 43
-minutes (no violation, no antenna fault). Before the ECO, on the stage's own
-extraction, setup missed by -0.028 ns on two paths at ss and hold by -0.049 ns
-on 27 `prdata` paths in shift mode at ff, which the ECO's repair addresses.
-The ECO relayed three feeds and removed 98 balance buffers; the clock report
-on its databases is the figure above. The figures of the table below for run
-018 come from those databases; no sign-off group has run on run 018.
+Run 019 is run 018's routed database (`make gds` at commit 1831f3d from an
+empty build folder: synthesis to power grid 3 minutes, global placement 17,
+placement to clock network 6, global routing 1 hour 58 minutes, detailed
+routing 43 minutes, no violation) with the ECO stage run again. Its balance
+step now takes each balance buffer off a late clone while it helps (commit
+4b30aed) and removed 168. The repair passes left setup at +0.114 ns (ss) and
+hold at +0.030 ns (ff, shift) on the stage's own extraction. The stage took
+2 hours 26 minutes, most of it in the held route's first round (64
+iterations on one thread). A first whole sign-off run found one met1 short
+that the held route had made against a RECT patch of a held net, which the
+held session does not hold. The new `eco_patch` stage (commit 7b8871b)
+finds such nets and routes them again; it rerouted that one net, and the
+views built from the patched layout equal those of commit ac63cee. On
+sign-off's extraction the clock report passes at ss and ff with every SRAM
+clock pin counted in its domain (table below).
+
+The whole sign-off run on the final layout was started on commit 7b8871b and was still running when this README was written; the groups that had ended are listed above. The clock report, the scan shift of all eight chains, the four-state bench and the floorplan check passed on run 019 before the patch (the patch changed one scan net's wires), and `make final_checks` runs them again after the sign-off run.
 
 Release 1.0 (tag `v1.0`) is run 016's layout of the RTL before the mends,
 rebuilt from a clean checkout of commit 32dddfc. Its release run (commit
@@ -89,27 +88,30 @@ eb90f0c, 2 hours 50 minutes at `-j 14`) ended SIGNOFF FAIL with 29 groups
 passing, every layout and timing group among them, and `rtl` and `mutants`
 failing (run record *017 Runs for release 1.0*). Its figures are in the last
 column of the table below. The skew that the clock report gave for run 016
-left the SRAM clock pins out of their domains and held them to the insertion
-limit only, so the skew of a domain with its SRAM pins was not measured on
-that layout.
+left the SRAM clock pins out of their domains, so the skew of a domain with
+its SRAM pins was not measured on that layout.
 
-| Target | Limit | Run 018 (mended RTL) | Run 016 (release 1.0) |
+| Target | Limit | Run 019 (mended RTL) | Run 016 (release 1.0) |
 |---|---|---|---|
 | Transform and demodulation per symbol | 20,160 clk_root cycles | 15,395 (acquisition PRS, largest), bench `workload`, 7f528fa | 15,395, 137b9a0 |
 | Viterbi rate | 4.0 clk_half cycles a bit | 2.016 at `ACS_UNITS` = 32, 7f528fa | 2.016 |
-| Setup, routed, every mode and corner | 0 ns | -0.028 ns (functional, ss, two paths) before the ECO, on its own extraction; not signed off | +0.200 ns (functional, ss); +2.509 at tt, +3.253 at ff |
-| Hold, routed, every mode and corner | 0 ns | -0.049 ns (shift, ff, 27 `prdata` paths) before the ECO, on its own extraction; not signed off | +0.033 ns (ff, both modes) |
-| Insertion delay from clk_root | 3.5 ns | 3.574 ns at ss (over), 1.393 ns at ff, ECO extraction | 3.310 ns at ss, 1.285 ns at ff |
-| Skew within a domain, SRAM clock pins included | 0.6 ns | at ss: clk_root 0.690 (over), clk_half 0.385, clk_qtr 0.270; at ff 0.312 at most; ECO extraction | registers only: clk_root 0.582, clk_half 0.449, clk_qtr 0.276 at ss, 0.274 at ff; SRAM pins apart 0.486; the domains with their SRAM pins were not measured |
-| Root-half and root-quarter arrival difference | 0.5 ns | 0.331 ns at ss, 0.128 ns at ff, ECO extraction | 0.347 ns at ss, 0.144 ns at ff |
-| Clock pin slew | 150 ps | not measured | within the limit at tt on every clock pin |
-| Data slew | 0.75 ns | not measured | no pin over at any corner |
-| Static IR drop per rail | 3% | not measured | 0.62% on the worst rail (workload, 98.3 mW at tt) |
-| Utilization of the L core | 45% at the start | 47.6% after the clock network, 49.0% after global routing (cell area 848,067 um2) | 45.1% at floorplan, 49.0% after global routing |
+| Setup, routed, every mode and corner | 0 ns | met at every mode and corner (sign-off `slack`, 42 of 42); +0.114 ns at ss on the ECO stage's own extraction | +0.200 ns (functional, ss); +2.509 at tt, +3.253 at ff |
+| Hold, routed, every mode and corner | 0 ns | met at every mode and corner (sign-off `slack`); +0.030 ns (ff, shift) on the ECO stage's own extraction | +0.033 ns (ff, both modes) |
+| Insertion delay from clk_root | 3.5 ns | 3.420 ns at ss, 1.335 ns at ff | 3.310 ns at ss, 1.285 ns at ff |
+| Skew within a domain, SRAM clock pins included | 0.6 ns | at ss: clk_root 0.535, clk_half 0.385, clk_qtr 0.270; at ff: 0.254, 0.133, 0.108 | registers only: clk_root 0.582, clk_half 0.449, clk_qtr 0.276 at ss, 0.274 at ff; the domains with their SRAM pins were not measured |
+| Root-half and root-quarter arrival difference | 0.5 ns | 0.331 ns at ss, 0.128 ns at ff | 0.347 ns at ss, 0.144 ns at ff |
+| Clock pin slew | 150 ps | sign-off `clocks` and `electrical` pass | within the limit at tt on every clock pin |
+| Data slew | 0.75 ns | DATA_sign-off `clocks` and `electrical` pass | no pin over at any corner |
+| Static IR drop per rail | 3% | sign-off `ir` passes | 0.62% on the worst rail (workload, 98.3 mW at tt) |
+| Utilization of the L core | 45% at the start | 47.6% after the clock network, 49.0% after global routing (cell area 848,067 um2), as run 018 | 45.1% at floorplan, 49.0% after global routing |
 | Cell count | about 38,000 (estimate) | 95,072 logic cells after synthesis, 7f528fa | 95,404, 676ae43 |
 | Outline | L, notch 40% x 35%; die at most 8,203,233 um2 | 2,860 x 2,860 um (8,179,600 um2), notch 1,144 x 1,001 um, as run 016 | the same |
 | Coverage | 90% lines and branches | 99.2% lines, 98.4% branches, 7f528fa | 99.0%, 98.2% |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20, 7f528fa | 25 of 30 (open), 18 of 20 |
+
+The clock figures of run 019 are the project's clock report on sign-off's
+extraction of the final layout (`make views`, then `scripts/clock_report.tcl`
+at ss and ff); the others name their source.
 
 ### Freeze figures (commit 791cb2b)
 
@@ -134,56 +136,39 @@ Closed on the mended RTL:
 - The netlist stage against the synthesized hierarchy, and 78 of 79 modules
   against the RTL (`make check_rtl_equiv`, own check with bad cases).
 
-Closed on release 1.0's layout (run 016) and not yet shown on run 018:
-- Outline under the die-area goal (run 009 onwards).
-- Setup and hold, output hold in shift mode included, at every mode and corner
-  (runs 011, 012 and 013 with no ECO change, and run 016 after its ECO).
-- Clock pin slew at tt on every pin, data slew at every corner, capacitance,
-  fanout and port buffers.
+Closed on run 019 (the final layout of the mended RTL):
+- Outline under the die-area goal, as from run 009.
+- Setup and hold, output hold in shift mode included, at every mode and
+  corner, clock pin slew, data slew, capacitance and fanout (sign-off `slack`,
+  `electrical` and `clocks`), and the static drop (`ir`).
+- DRC, LVS, routing and antenna (sign-off `drc`, `lvs`, `routing`, `antenna`)
+  after the `eco_patch` stage rerouted the one net that had made a short.
 - Clock insertion within 3.5 ns at ss and ff, the root-half arrival
-  difference, and the skew of each domain's registers (the SRAM clock pins
-  were not counted in their domains then).
-- Scan: eight chains of 938 and 939 flops stitched by location, seven lockup
-  latches, port buffers on `scan_clk` and `scan_out`.
-- Hand-off views (`make views`) of run 016: LEF, Liberty at three corners,
-  netlists, SPEF, resolved SDC and the crossing list. The abstract is within
-  0.142 ns of the routed block (margin 0.200) once the block's clock
-  reconvergence credit, which a Liberty abstract cannot carry, is left out of
-  the comparison. Four bad cases were rejected on run 016's views. The LEF
-  and Liberty in `views/` are run 016's, and a whole sign-off run on run
-  018's layout compares them with its own build, so they must be published
-  again from run 018 first.
-- A timing ECO stage on the routed database, with an acceptance stage that
-  keeps the routed database when the ECO opens or deepens a miss. Its route
-  holds every unchanged net as special wires, so the clock network stays as
-  routed.
-- The gate-level bench on the synthesized and the final netlist, every run
-  from all four starts (runs 015 and 016).
-- Sign-off groups that pass on run 016 (whole runs on 014ea07 and, for
-  release 1.0, 137b9a0 and the release run on eb90f0c): lock, rebuilt, design,
-  size, structure, bench, crossings, equiv, antenna, coverage, placement,
-  parasitics, electrical, slack, corners, grid, lvs, exceptions, constrained,
-  clocks, sdc, drc, routing, macros, power, ir, gatesim and goals.
+  difference, and the skew of each domain with its SRAM clock pins, on
+  sign-off's extraction (table above).
+- Scan: eight chains of 939 flops stitched by location, seven lockup latches,
+  all eight shifted through the final netlist.
+- Hand-off views (`make views`): LEF, Liberty at three corners, netlists, SPEF,
+  resolved SDC and the crossing list. The abstract is within 0.143 ns of the
+  routed block at ss (margin 0.200), and the four bad cases were rejected.
+  The LEF and Liberty in `views/` are run 019's (commit ac63cee), and the
+  views built after the patch equal them.
+- A timing ECO stage on the routed database with an acceptance stage, and a
+  patch stage that reroutes any net that the ECO's held route drove into a
+  held net's RECT patch.
 
 Open, each in `signoff/pending` or below:
-- Sign-off of run 018 (ECO, fill, GDS, views, whole run with the gate-level
-  bench, release run), and the clock skew and insertion of `clk_root` at ss on
-  it (0.690 and 3.574 ns on the ECO's own extraction with the balance step
-  that ran, 0.535 and 3.420 ns with the changed step on a copy).
-- Sign-off's `rtl` check fails with a register count that moves between runs
-  on one netlist (a `tool:` row). The register classes that differ between the
-  RTL and the netlist are counted in the row, and it is narrowed once the
-  check's list is seen on run 018.
-- RTL-to-netlist equivalence: `dem_sweep` is undecided by the own check (its
-  output `best_shift`; every other output is proved when compared apart), and
-  four modules are proved only from power-up at 0 (own pending row
-  `rtl_equiv_dem_sweep`), so the step from the RTL to the synthesized netlist
-  is not proved in full.
+- See the list at the top: the end of the sign-off run and a release run on
+  run 019, sign-off's `rtl` rows, RTL-to-netlist equivalence (`best_shift` of
+  `dem_sweep`) and the cell count.
 - The design is 2.5 times its planned cell count at every `ACS_UNITS` setting
   (run record *Sizing: ACS_UNITS at the first full synthesis*).
+- The ECO's held route spends most of its time in a first round of 64
+  router iterations that no longer reduce the violations (run 019: 1 hour 39
+  minutes), and the held session does not hold RECT patches (the patch stage
+  finds and mends what that causes).
 - The Liberty abstract's `pclk` insertion is 0.11 ns short of the routed
-  block's at ss, so APB port hold reads up to 0.142 ns optimistic through it
-  (run 016).
+  block's at ss, so APB port hold reads up to 0.143 ns optimistic through it.
 - The APB side misses a one-cycle `rst_n` pulse when `pclk` runs much slower
   than the interface's 50 MHz (own pending row `apb_slow_pclk_reset`).
 - The feed relays are chosen at ss only.
@@ -230,7 +215,7 @@ the sign-off command, which judges the design and is configured in
 |---|---|
 | `make ci` | the test command of CI (`bash .ci/run` calls it): the model's self-check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the project's own checks with their bad cases, the RTL equivalence check among them as a listed miss. CI took 68 minutes (4,065 s) at the last landing |
 | `make flow` | synthesis, floorplan, power grid and placement into `build/flow` |
-| `make gds` | the back end after placement: scan, clock network and hold, global routing with repair and hold, detailed routing, the timing ECO on the routed database, fill, and the GDS |
+| `make gds` | the back end after placement: scan, clock network and hold, global routing with repair and hold, detailed routing, the timing ECO on the routed database, its patch stage, fill, and the GDS |
 | `make eco` | the flow up to the timing ECO on the routed database (`flow/eco.mk`), which `make gds` also runs |
 | `make views` | sign-off's extraction of the routed layout (`signoff run --only parasitics`), then the hand-off views into `build/handoff` (`flow/views.mk`) |
 | `make publish_views` | the views, with the LEF and Liberty abstracts copied into `views/` for a commit |
