@@ -211,9 +211,9 @@ supply pin, and the power grid must reach every one of them.
 =============================================  ======================  ======
 Figure                                         Value                   Run
 =============================================  ======================  ======
-workload power at tt, whole block              98.3 mW                 016
-of which the ten SRAMs                         63.3 mW (estimate)      016
-static drop, worst rail, from the feed points  0.62% (11.2 mV)         016
+workload power at tt, whole block              101.8 mW                019
+of which the ten SRAMs                         63.3 mW (estimate)      019
+static drop, worst rail, from the feed points  0.64% (11.5 mV)         019
 static drop, VPWR, from the 23 feed points     11.2 mV, 0.62%          016
 static drop, VGND, from the 23 feed points     10.8 mV, 0.60%          016
 limit on each rail                             3% of 1.8 V (54 mV)
@@ -268,8 +268,8 @@ compares those with the ones built here.
 =====================================  ==========================================  ===========================================
 File                                   Made                                        Checked
 =====================================  ==========================================  ===========================================
-``updraft_bgs.gds``                    a copy of the flow's GDS, the file that     sign-off's DRC and LVS (run 016's file at
-                                       sign-off reads, with its SHA-256            137b9a0, run 019's not yet), and nothing
+``updraft_bgs.gds``                    a copy of the flow's GDS, the file that     sign-off's DRC and LVS on run 019's file
+                                       sign-off reads, with its SHA-256            (run started on 7b8871b), and nothing
                                                                                    more here
 ``updraft_bgs.lef``, ``pins.csv``      ``flow/views_lef.py`` from the database     read back with the kit's technology LEF
                                                                                    (``scripts/check_abstract_lef.py``), and
@@ -404,9 +404,9 @@ Open items and known weaknesses
 * The design is not signed off. Release 1.0 (tag ``v1.0``) ended its release
   run SIGNOFF FAIL on ``rtl`` and ``mutants`` and passed the other 29 groups,
   every layout and timing group among them, and it keeps the three port faults
-  above. On run 019 a whole sign-off run was under way when these notes were
-  written, and every group that had ended passed but ``rtl``, whose
-  comparison fails ``res_phase``, 918 registers and 22 SRAM inputs with
+  above. On run 019 the whole sign-off run (commit 7b8871b) ended SIGNOFF
+  OPEN with 29 groups passing, every layout and timing group among them, and
+  only ``rtl`` failing, whose comparison fails ``res_phase``, 918 registers and 22 SRAM inputs with
   causes not yet shown (on release 1.0's netlist its count moved between
   runs). The step from the RTL to the synthesized netlist is proved by the
   project's own check for 78 of 79 modules only, so RTL-to-netlist

@@ -148,20 +148,37 @@ Sign-off
 --------
 
 The whole run on the patched layout, ``make signoff SIGNOFF_ARGS="-j 14
---record"`` started on commit 7b8871b, was still running when this record was
-written. The groups that had ended::
+--record"`` started on commit 7b8871b, took 1 hour 51 minutes and ended
+SIGNOFF OPEN. Its longest groups and the verdict::
 
-    PASS  slack        42 of 42 items passed, 496 s
-    PASS  clocks       19 of 19 items passed, 867 s
     PASS  lvs          12 of 12 items passed, 2352 s
     PASS  drc          3 of 3 items passed, 2402 s
     PASS  routing      6 of 6 items passed, 3249 s
     PASS  power        4 of 4 items passed, 3573 s
     PASS  ir           2 of 2 items passed, 4949 s
     OPEN  rtl          3 of 6 items passed, 6089 s
+    PASS  mutants      2 of 2 items passed, 6195 s
+    PASS  gatesim      24 of 24 items passed, 6649 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN updraft_bgs (not signed off): 29 passed; open: rtl; not applicable: frozen, levels, faults, record
 
-and lock, rebuilt, design, size, structure, bench, crossings, equiv, grid,
-placement, coverage, antenna, electrical, parasitics, corners, exceptions,
-constrained, sdc and macros passed too. ``rtl`` failed ``res_phase``, 918 of
-7,370 registers (841 unmatched, 77 differing) and 22 SRAM inputs, each now a
-row of its own in ``signoff/pending``.
+``rtl`` failed ``res_phase``, 918 of 7,370 registers (841 unmatched, 77
+differing) and 22 SRAM inputs, each now a row of its own in
+``signoff/pending``. The main figures against run 016:
+
+====================================  ==================  ==================
+Figure                                Run 016             Run 019
+====================================  ==================  ==================
+Setup, worst (functional, ss)         +0.200 ns           +0.114 ns
+Hold, worst                           +0.033 ns           +0.030 ns (shift, ff)
+Workload power at tt                  98.3 mW             101.8 mW
+Static drop, worst rail               0.62%               0.64% (11.5 mV)
+Clock pin slew at tt, largest         145 ps              136 ps
+Placed cells, taps and fill aside     about 115,000       116,302
+Wire                                  4.48 m              4.50 m
+====================================  ==================  ==================
+
+``make final_checks`` then passed on the run's extraction: the clock report
+at ss and ff with the figures of the table above, the scan shift of all eight
+chains, the four-state bench (6,514 output samples, none unknown) and the
+floorplan check. No release run was made on run 019.

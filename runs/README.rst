@@ -37,8 +37,8 @@ Run                             Cells        Stage reached     WNS ns    TNS ns 
 Cells are those of the synthesized netlist. Run 018's timing is the ECO
 stage's own extraction of the routed database before its repair, since the
 stage had not ended and sign-off had not run when its record was written.
-Run 019's timing is the ECO stage's own extraction after its repair; sign-off's
-``slack`` group passed 42 of 42 on the final layout. The last column is the area of the
+Run 019's timing is sign-off's on the final layout, which equals the ECO
+stage's own extraction after its repair. The last column is the area of the
 L, the square less the notch. Sign-off's die and core areas in ``signoff.csv``
 are those of the bounding box. Run 003 placed 108,117 cells (taps aside) on 46.0% of the L core, and
 its rerun 108,205 cells on 46.1%. Run 005's setup misses are three scan inputs

@@ -10,12 +10,19 @@ searched the table. Release 1.0 keeps those faults. The mends went into a
 new layout, not into a functional ECO on release 1.0's database, so no ECO
 script or metal change for them exists. `make gds` at commit 7b8871b builds
 run 019 from the committed files (run record *019 Each balance buffer of a
-late clone, and sign-off of the mended RTL* in `runs/`). A whole sign-off run on the final layout (`make signoff SIGNOFF_ARGS="-j 14 --record"`, started on commit 7b8871b) was still running when this README was written. Every group that had ended by then passed, the layout and timing groups among them (`lvs`, `drc`, `routing`, `antenna`, `slack` 42 of 42, `electrical`, `clocks`, `power`, `ir`), except `rtl`, which is open. The gate-level bench, the mutant draw and the record had not ended.
+late clone, and sign-off of the mended RTL* in `runs/`). The whole sign-off run on the final layout
+(`make signoff SIGNOFF_ARGS="-j 14 --record"`, started on commit 7b8871b,
+1 hour 51 minutes) ended SIGNOFF OPEN: 29 groups passed, every layout,
+timing and function group among them (the gate-level bench 24 of 24 and the
+mutant draw too), and only `rtl` failed, on items listed in
+`signoff/pending`. The own checks after it (`make final_checks`: clock report
+at ss and ff, scan shift, four-state, floorplan) passed. No release run was
+made on run 019.
 
 What remains open:
 
-- The end of that sign-off run (gate-level bench, mutants, record) and the
-  own checks after it (`make final_checks`), and a release run on run 019.
+- A release run on run 019 (`signoff run --release`), which fails while any
+  row stays in `signoff/pending`.
 - Sign-off's `rtl` comparison: on run 019 it fails `res_phase`, 918 of 7,370
   registers and 22 SRAM inputs, with causes not yet matched register by
   register (three rows in `signoff/pending`; on release 1.0's netlist its
@@ -80,7 +87,9 @@ views built from the patched layout equal those of commit ac63cee. On
 sign-off's extraction the clock report passes at ss and ff with every SRAM
 clock pin counted in its domain (table below).
 
-The whole sign-off run on the final layout was started on commit 7b8871b and was still running when this README was written; the groups that had ended are listed above. The clock report, the scan shift of all eight chains, the four-state bench and the floorplan check passed on run 019 before the patch (the patch changed one scan net's wires), and `make final_checks` runs them again after the sign-off run.
+The whole sign-off run and `make final_checks` on the final layout are
+summarized above, with the figures in the table below and the groups in the
+run record. `runs/signoff.csv` holds the record run's figures.
 
 Release 1.0 (tag `v1.0`) is run 016's layout of the RTL before the mends,
 rebuilt from a clean checkout of commit 32dddfc. Its release run (commit
@@ -95,23 +104,23 @@ its SRAM pins was not measured on that layout.
 |---|---|---|---|
 | Transform and demodulation per symbol | 20,160 clk_root cycles | 15,395 (acquisition PRS, largest), bench `workload`, 7f528fa | 15,395, 137b9a0 |
 | Viterbi rate | 4.0 clk_half cycles a bit | 2.016 at `ACS_UNITS` = 32, 7f528fa | 2.016 |
-| Setup, routed, every mode and corner | 0 ns | met at every mode and corner (sign-off `slack`, 42 of 42); +0.114 ns at ss on the ECO stage's own extraction | +0.200 ns (functional, ss); +2.509 at tt, +3.253 at ff |
-| Hold, routed, every mode and corner | 0 ns | met at every mode and corner (sign-off `slack`); +0.030 ns (ff, shift) on the ECO stage's own extraction | +0.033 ns (ff, both modes) |
+| Setup, routed, every mode and corner | 0 ns | +0.114 ns (functional, ss); +2.426 at tt, +3.161 at ff; shift +9.279 at ss | +0.200 ns (functional, ss); +2.509 at tt, +3.253 at ff |
+| Hold, routed, every mode and corner | 0 ns | +0.030 ns (shift, ff), +0.031 ns (functional, ff) | +0.033 ns (ff, both modes) |
 | Insertion delay from clk_root | 3.5 ns | 3.420 ns at ss, 1.335 ns at ff | 3.310 ns at ss, 1.285 ns at ff |
 | Skew within a domain, SRAM clock pins included | 0.6 ns | at ss: clk_root 0.535, clk_half 0.385, clk_qtr 0.270; at ff: 0.254, 0.133, 0.108 | registers only: clk_root 0.582, clk_half 0.449, clk_qtr 0.276 at ss, 0.274 at ff; the domains with their SRAM pins were not measured |
 | Root-half and root-quarter arrival difference | 0.5 ns | 0.331 ns at ss, 0.128 ns at ff | 0.347 ns at ss, 0.144 ns at ff |
-| Clock pin slew | 150 ps | sign-off `clocks` and `electrical` pass | within the limit at tt on every clock pin |
-| Data slew | 0.75 ns | DATA_sign-off `clocks` and `electrical` pass | no pin over at any corner |
-| Static IR drop per rail | 3% | sign-off `ir` passes | 0.62% on the worst rail (workload, 98.3 mW at tt) |
+| Clock pin slew | 150 ps | 136 ps at tt, the largest (sign-off `clocks`) | within the limit at tt on every clock pin |
+| Data slew | 0.75 ns | no pin over at any corner (sign-off `electrical`) | no pin over at any corner |
+| Static IR drop per rail | 3% | 0.64% (11.5 mV) on the worst rail (workload, 101.8 mW at tt, 63.3 mW of it SRAMs) | 0.62% on the worst rail (workload, 98.3 mW at tt) |
 | Utilization of the L core | 45% at the start | 47.6% after the clock network, 49.0% after global routing (cell area 848,067 um2), as run 018 | 45.1% at floorplan, 49.0% after global routing |
 | Cell count | about 38,000 (estimate) | 95,072 logic cells after synthesis, 7f528fa | 95,404, 676ae43 |
 | Outline | L, notch 40% x 35%; die at most 8,203,233 um2 | 2,860 x 2,860 um (8,179,600 um2), notch 1,144 x 1,001 um, as run 016 | the same |
 | Coverage | 90% lines and branches | 99.2% lines, 98.4% branches, 7f528fa | 99.0%, 98.2% |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20, 7f528fa | 25 of 30 (open), 18 of 20 |
 
-The clock figures of run 019 are the project's clock report on sign-off's
-extraction of the final layout (`make views`, then `scripts/clock_report.tcl`
-at ss and ff); the others name their source.
+The figures of run 019 are sign-off's from the record run on commit 7b8871b,
+and its clock figures the project's clock report on the same run's extraction
+(`make final_checks`), unless they name another source.
 
 ### Freeze figures (commit 791cb2b)
 
@@ -158,8 +167,7 @@ Closed on run 019 (the final layout of the mended RTL):
   held net's RECT patch.
 
 Open, each in `signoff/pending` or below:
-- See the list at the top: the end of the sign-off run and a release run on
-  run 019, sign-off's `rtl` rows, RTL-to-netlist equivalence (`best_shift` of
+- See the list at the top: a release run on run 019, sign-off's `rtl` rows, RTL-to-netlist equivalence (`best_shift` of
   `dem_sweep`) and the cell count.
 - The design is 2.5 times its planned cell count at every `ACS_UNITS` setting
   (run record *Sizing: ACS_UNITS at the first full synthesis*).
